@@ -1,0 +1,497 @@
+=====================================
+Zoom spectrum monitor: specification
+=====================================
+
+The zoom spectrum monitor (zsm) gives the radio's software a high-resolution
+power spectrum of any of four antennas over a span wider than one capture.
+Each zoom channel selects an antenna, mixes a programmed offset to zero
+frequency, decimates by D (8 to 128) and captures 512-sample frames with 50%
+overlap. One shared 512-point windowed FFT transforms the frames of all
+channels in turn. A power stage sums each bin's power over the frames of a
+segment and keeps a max-hold, and the central 384 bins of each segment leave
+on a 64-bit AXI4-Stream trace port. A sequencer steps each channel through a
+table of up to 32 tuning offsets, so that adjacent segments stitch into one
+wide spectrum.
+
+The block is one level, zsm, in IHP SG13G2. It has 4 zoom channels
+(``NUM_CHANNELS`` in ``zsm_pkg``, accepted from 2 to 4) and 20 SRAM macros.
+Ports, registers and records are given in the interface description (Zoom
+spectrum monitor: interface). This document fixes the arithmetic, the timing
+of events and the physical plan.
+
+Data path
+=========
+
+All data path logic runs on clk_core (130 MHz). Every stage below is defined
+per sample, so the results do not depend on gaps in ``tvalid`` or on pipeline
+latency. Signed values are two's complement. ``>>>`` is an arithmetic shift
+right (rounding toward minus infinity). ``sat_N(v)`` clamps v to
+[-2^(N-1), 2^(N-1)-1].
+
+Numbering of samples
+--------------------
+
+When a channel is enabled, its input sample counter n starts at 0 with the
+first valid sample of the selected antenna. Every filter state of the channel
+is zero at that point, and inputs before n = 0 count as zero.
+
+Segment j of a channel covers input samples j*K*D to (j+1)*K*D - 1, where
+
+  K = S + 512 + 256 * (F - 1)
+
+is the segment length in output samples, S the settling count and F the frame
+count (interface, channel registers). Segment j uses tuning table entry
+``j mod NUM_OFFSETS``.
+
+Ingress
+-------
+
+The antenna ports are registered at the pins. ``antN_tdata[15:0]`` is I and
+``antN_tdata[31:16]`` is Q, both signed 16-bit. ``antN_tuser`` is the
+overrange bit of the sample. There is no back-pressure: every sample with
+``tvalid`` high is taken. Each channel selects one antenna by its
+``CTRL.antenna`` field, and several channels may select the same antenna.
+
+NCO and mixer
+-------------
+
+The NCO phase of input sample n of segment j is
+
+  phase(n) = ((n - j*K*D) * inc_j) mod 2^32
+
+where inc_j is the 32-bit tuning word of the segment, so the phase restarts
+at zero with every segment. The mixer rotates the sample by -2*pi*phase/2^32
+with a CORDIC rotator, defined exactly as follows.
+
+1. x = 4 * I, y = 4 * Q (20-bit registers).
+2. a = (2^20 - (phase >> 12)) mod 2^20, the rotation angle in units of
+   2^-20 turn. q = a >> 18 and r = a mod 2^18.
+3. Coarse rotation by q quarter turns: q = 0 keeps (x, y); q = 1 gives
+   (-y, x); q = 2 gives (-x, -y); q = 3 gives (y, -x).
+4. z = r (21-bit signed). For i = 0 to 15, with all right-hand sides taken
+   from the values before the step:
+
+   - if z >= 0: x = x - (y >>> i), y = y + (x >>> i), z = z - t_i
+   - else: x = x + (y >>> i), y = y - (x >>> i), z = z + t_i
+
+5. The mixer output is (x, y), 20-bit signed.
+
+The arctangent table t_i = round(atan(2^-i) * 2^20 / (2*pi)) is
+
+  131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41,
+  20, 10, 5
+
+The CORDIC gain is about 1.6468, so the mixer's gain is about 6.587 and its
+largest output magnitude is 4 * 32768 * sqrt(2) * 1.6468 = 305,200, within
+20 bits. The new tuning word and the zero phase apply exactly from the first
+input sample of a segment. In the RTL the load happens at most 5 cycles after
+the segment's last sample is accepted at the pins, and an assertion holds
+that bound.
+
+CIC decimator
+-------------
+
+The CIC has 4 stages, differential delay 1 and ratio R = D/4 (2 to 32). Its
+integrators are 40-bit registers s1 to s4, computed modulo 2^40. On each
+input sample x (mixer output, sign-extended), all four update at once from
+their old values:
+
+  s1 = s1 + x, s2 = s2 + s1, s3 = s3 + s2, s4 = s4 + s3
+
+After input samples R-1, 2R-1, 3R-1 and so on (counted from enable), the new
+value of s4 is passed to the comb section. The combs compute, modulo 2^40,
+c1 = v - v', c2 = c1 - c1', c3 = c2 - c2', c4 = c3 - c3', where a primed
+value is the same quantity at the previous comb sample. The CIC output is
+``c4 >>> (4 * log2(R))`` taken as 20-bit signed. The gain R^4 is exactly
+removed, so the output never overflows. Each integrator is a one-cycle 40-bit
+add, as the architecture requires. Because each integrator stage registers its
+input, a CIC output carries input samples up to n - 3 only.
+
+Half-band decimators
+--------------------
+
+Two half-band filters decimate by 2 each. Each produces an output after every
+odd-numbered input (1, 3, 5 and so on, counted from enable in its own input
+sequence):
+
+  y[m] = sat_20((sum_{k} h[k] * x[2m + 1 - k] + 2^(B-1)) >>> B)
+
+=====  =============================================  ====
+Stage  Coefficients h[0] to h[L-1]                    B
+=====  =============================================  ====
+hb1    -1, 0, 9, 16, 9, 0, -1                         5
+hb2    3, 0, -25, 0, 150, 256, 150, 0, -25, 0, 3      9
+=====  =============================================  ====
+
+Both are the maximally flat (Lagrange) half-band filters of their length,
+whose coefficients are exact in these units, and both have a DC gain of
+exactly 1. hb1 runs at the CIC's output rate, where the CIC has already
+attenuated the band that folds onto the output, so the short filter
+suffices; hb2 sets the final anti-alias response.
+
+Compensation FIR
+----------------
+
+The compensation FIR runs at the output rate without decimation:
+
+  y[m] = sat_16((sum_{k=0}^{10} c[k] * x[m - k] + 2^15) >>> 16)
+
+with c = 34, -43, 7, 127, -381, 4608, -381, 127, 7, -43, 34. The shift of 16
+is 12 for the coefficient scale and 4 for the step from 20 to 16 bits. The
+coefficients are a weighted least-squares fit of 11 symmetric taps to the
+inverse of the cascade CIC (its large-R response, sinc^4 at the CIC's output
+rate), hb1 and hb2, over 0 to 0.39 of the output rate, with a weight of 0.05
+on the band above 0.47. They were rounded to units of 1/4096 and the centre
+tap set so that the sum is exactly 4096. The cascade is then flat within
+0.13 dB up to 0.375 of the output rate (the edge of the central 384 bins)
+and 0.6 dB down at 0.4. The gain from an antenna to the FIR output is about
+6.587/16 = 0.41.
+
+Output sample m of the channel is produced by input sample D*m + D - 1, so
+segment j holds output samples j*K to (j+1)*K - 1. Its first S output samples
+are discarded (settling after the retune) and the remaining 256*(F+1) are
+kept. Kept sample i belongs to frames floor(i/256) - 1 and floor(i/256), as
+far as they exist: frame f of the segment (0 to F-1) holds kept samples
+256*f to 256*f + 511.
+
+Overrange marking
+-----------------
+
+Each sample carries an overrange bit through the filter chain. Every stage
+has a counter ``rem``: on each input sample, ``rem = W`` if the input is
+marked, else ``rem = max(rem - 1, 0)``; an output produced on that input is
+marked when ``rem > 0`` after the update. W is the number of recent inputs
+that an output can depend on: 4*R for the CIC (its impulse response of
+4*R - 3 inputs plus the 3 samples still in its integrator pipeline), 7 for
+hb1, 11 for hb2 and 11 for the FIR. The mixer passes the bit unchanged. So an
+output sample is marked exactly when an overranged antenna sample lies within
+the support of the whole filter chain for that output, together with up to 3
+later inputs. A frame is marked when any of its 512 samples is marked.
+
+The frame's mark sets the channel's sticky overrange status bit when the
+frame reaches the power stage. The late change will use it to leave such
+frames out of the sums.
+
+Frame buffer
+------------
+
+Each channel has a 1,024-sample circular frame buffer of two 512x32 two-port
+macros. Kept samples are written at a write pointer p (10 bits) that starts
+at 0 when the channel is enabled and advances by one for each kept sample,
+across segments. Address bit 9 selects the macro and bits 8 to 0 the word.
+The word holds I in bits 15 to 0 and Q in bits 31 to 16. A segment keeps a
+multiple of 256 samples, so every frame starts at a multiple of 256.
+
+A frame is ready when its last sample is written. A ready frame that has not
+been taken by the scheduler when the writer writes the sample 960 places after
+its first sample is dropped, counted in the channel's ``DROPPED`` register and
+sets the sticky dropped bit. A taken frame is read at one sample per cycle,
+while the writer advances at most one sample in 8 cycles, so the writer stays
+more than 448 samples behind the reader and never reaches the frame.
+
+The writer writes on port A and the scheduler reads on port B. The write
+address always lies in the 512 samples after the frame being read, so the two
+ports never meet on one address.
+
+Scheduler
+---------
+
+The scheduler owns the FFT's input. The FFT works in slots of 512 cycles,
+aligned to a free-running counter; a frame starts only at a slot boundary.
+At each boundary the scheduler picks one eligible frame, round-robin over the
+channels starting after the channel last served, and reads its 512 samples in
+order, one per cycle. A slot with no frame feeds zeros and carries no tag.
+
+The scheduler keeps for each channel whether a segment is open (a frame of it
+has been taken) and whether a readout is pending. The oldest ready frame of a
+channel is eligible when
+
+- the channel has an open segment and the frame belongs to it, or
+- the channel has no open segment and no readout pending.
+
+So every frame of a segment waits until the readout of the channel's previous
+segment has sent its last beat, and it is dropped if it waits too long. The
+frame that opens a segment carries the tag ``first``. A frame tagged ``last``
+closes the segment and sets the readout pending.
+
+When a ready frame tagged ``last`` is dropped:
+
+- if its segment is open, the scheduler sends an empty frame in the next slot
+  (before any other frame), tagged ``last`` and ``empty``, which closes the
+  segment and sets the readout pending;
+- otherwise no frame of the segment was taken, and the segment is lost: it is
+  neither read out nor waited for, and it is counted in ``LOST`` and sets the
+  sticky lost bit.
+
+So a trace stall never corrupts a sum, and a channel recovers by itself once
+the stall ends.
+
+Window
+------
+
+The half window is held in a 256x16 single-port macro as unsigned values w[n]
+(value/65536), n = 0 to 255. Sample n of a frame (0 to 511) is multiplied by
+w[n] for n < 256 and by w[511 - n] otherwise:
+
+  x' = (x * w + 2^15) >>> 16, separately for I and Q.
+
+Software writes the window over APB. The macro is read in every cycle of a
+slot with a frame, so an APB access to the window waits until no frame is
+being read, and the scheduler starts no frame in the cycle of the access.
+Every frame therefore sees one window from its first sample to its last.
+After rst_core_n the window's content is undefined (an asynchronous reset can
+disturb an access in progress), and software must load it before enabling a
+channel.
+
+FFT
+---
+
+The FFT is a 512-point radix-2^2 single-delay-feedback pipeline with 9
+butterfly stages. It takes one sample per clock, advances every cycle whether
+or not a frame is in it, and gives its output in bit-reversed order. Each
+frame leaves a fixed number of cycles after it entered. The data path is 16
+bits for I and for Q throughout. The arithmetic is defined by this algorithm
+on one frame d[0..511] of complex values:
+
+::
+
+  half(v)   = (v.re >>> 1, v.im >>> 1), on the exact 17-bit sum
+  mj(v)     = (v.im, -v.re), exact (17 bits inside the butterfly)
+  W(e)      = (round(32768*cos(2*pi*e/512)), round(-32768*sin(2*pi*e/512)))
+  tw(v, e)  = (sat_16((v.re*Wr - v.im*Wi + 2^14) >>> 15),
+               sat_16((v.re*Wi + v.im*Wr + 2^14) >>> 15))
+
+  L = 512
+  repeat for p = 0 to 3:
+    for each block of L samples starting at s:
+      for n in 0 .. L/2-1:                      (stage 2p)
+        a = d[s+n], b = d[s+n+L/2]
+        d[s+n] = half(a + b), d[s+n+L/2] = half(a - b)
+      for h in 0, 1 and n in 0 .. L/4-1:        (stage 2p+1)
+        i = s + h*L/2 + n
+        a = d[i], b = d[i+L/4], and b = mj(b) if h = 1
+        d[i] = half(a + b), d[i+L/4] = half(a - b)
+      for k1, k2 in 0, 1 and n in 0 .. L/4-1:   (twiddle)
+        i = s + k1*L/2 + k2*L/4 + n
+        d[i] = tw(d[i], n * (k1 + 2*k2) * 512/L)
+    L = L/4
+  for each pair s = 0, 2, .. 510:               (stage 8)
+    a = d[s], b = d[s+1]
+    d[s] = half(a + b), d[s+1] = half(a - b)
+
+Output position s carries bin k = bitrev9(s), scaled by 1/512. W(0) is
+(32768, 0), so a twiddle of exponent 0 passes the value unchanged. The
+feedback delays are 256, 128, 64, 32, 16, 8, 4, 2 and 1 samples. The 256 and
+128 delays use the two 256x32 two-port macros; each reads two addresses ahead
+of its write so that the ports never meet on one address. The 64 delay uses
+the 64x64 single-port macro, two samples a word, writing and reading on
+alternate cycles. The shorter delays are flip-flops.
+
+Power and max-hold
+------------------
+
+For each output bin the power is
+
+  P = re^2 + im^2 (unsigned, at most 2^31), p = P >> 8 (24 bits).
+
+Each channel has an average bank (512x32 two-port) and a max-hold bank
+(512x16 two-port), both addressed by the bin number k. The max-hold stores a
+16-bit code of p: if p < 2048 the code is p, otherwise with m the index of
+p's highest set bit (11 to 23) and e = m - 10, the code is
+``e * 2048 + ((p >> (e - 1)) mod 2048)``. The code is at most 28,671 and
+rises with p, so the max-hold compares codes.
+
+Each channel has a summed flag, a max flag and a frame count. At the start of
+a frame tagged ``first`` all three are cleared. For every bin of a non-empty
+frame:
+
+- average bank: if the summed flag is clear the bank word is written with p,
+  else p is added to it (32 bits; 256 frames of 24 bits cannot overflow);
+- max-hold bank: if the max flag is clear the word is written with the code,
+  else with the larger of the code and the stored word.
+
+At the end of the frame both flags are set and the frame count rises by one.
+The average bank's write enable is one named register (``avg_we_q``) beside
+the bank, and the summed flag is set only by a frame whose writes were
+enabled. The late change will gate that register with the frame's overrange
+mark.
+
+The banks are read on port B and written on port A, a fixed number of cycles
+later. Each position of a frame holds a different bin and a channel's next
+frame comes at least 512 cycles later, so the two ports never meet on one
+address. A frame tagged ``last`` (empty or not) hands the segment to the
+readout after its last bin is written, with its channel, table entry, frame
+count and both flags.
+
+Readout
+-------
+
+The readout serves closed segments in the order in which they closed. For
+each it reads the channel's banks at bins -192 to +191 about the tuned
+frequency, which are FFT bins 320 to 511 and then 0 to 191, and sends one
+64-bit record per bin in ascending frequency, ``trace_tlast`` on the last.
+Where the summed flag is clear the sum field is zero, and where the max flag
+is clear the max-hold field is zero. After the last beat is accepted the
+readout tells the scheduler that the channel's readout is done. While a
+channel's readout is pending no frame of that channel enters the power stage,
+so the readout has the banks' port B to itself.
+
+The trace port is registered at the pins and a two-entry skid buffer absorbs
+the registered ``trace_tready``. It sends one record per cycle while
+``trace_tready`` is high.
+
+Sequencer and retune
+--------------------
+
+The sequencer counts the channel's input samples. The tuning word of segment
+j + 1 is read from the table at the first input sample of segment j (segment
+0's word is read when the channel is enabled), and it is loaded into the NCO
+from the first sample of segment j + 1 with the phase at zero. A table write
+in the same cycle as that read is seen by the next read of that entry, not
+this one. The filter chain is never reset at a retune.
+
+Throughput
+==========
+
+A channel at decimation D gives one output sample per D input samples, and
+needs a frame every 256 output samples once a segment is past its first
+frame. With four channels at D = 8 and antennas at 122.88 MS/s, the FFT needs
+4 * 512 frames' samples per 256 * 8 input samples, which is 122.88/130 =
+94.5% of the cycles while every channel is inside a segment. Over whole
+segments the figure is 94.5% * 256F / (S + 256F + 256), since a segment's
+first frame needs 512 samples. The workload run of the testbench measures the
+first figure over whole frames with the ``PERF`` counters, and no frame may be
+dropped.
+
+A ready frame may wait 449 output samples, 449 * D * T cycles (T is the
+input sample period in cycles, 130/122.88 = 1.058 at the nominal rate). With
+all four channels' frames ready at once at D = 8, the last waits 3 slots
+plus the slot alignment, at most 2,047 cycles, against 3,800 allowed.
+
+Longest trace stall
+-------------------
+
+A stall of ``trace_tready`` delays the readout. A channel loses no frame as
+long as its previous segment's readout ends before the first frame of its
+next segment expires. For a channel at D with F = 1 and S = 0, that frame is
+ready 512 * D * T cycles after the previous one and expires 449 * D * T
+cycles later; the readout starts at most 511 + 512 + L_p cycles after the
+previous frame was ready (slot wait, the frame, and the FFT and power
+latency L_p, under 700 cycles) and takes 384 beats. So the longest stall that
+loses no frame is at least 961 * D * T - 2,107 cycles for one channel, and
+1,152 cycles less with four channels whose readouts queue ahead:
+
+===  ================  ==================
+D    one channel       four channels
+===  ================  ==================
+8    6,027 cycles      4,875 cycles
+16   14,161 cycles     13,009 cycles
+32   30,429 cycles     29,277 cycles
+64   62,965 cycles     61,813 cycles
+128  128,037 cycles    126,885 cycles
+===  ================  ==================
+
+Longer segments (F > 1) leave more time, since the next segment's first frame
+comes later.
+
+Clocks, resets and modes
+========================
+
+=========  ===========  =========================================
+Clock      Period       Use
+=========  ===========  =========================================
+clk_core   7.692 ns     whole data path, register file, bridge core side
+pclk       20 ns        APB slave and bridge APB side; asynchronous
+=========  ===========  =========================================
+
+In scan shift both clocks run at 25 MHz, and ``scan_en`` and ``test_mode``
+are 1. In functional mode both are 0.
+
+Both resets are asynchronous and active low. Each has its own synchronizer:
+it asserts at once and releases after two flip-flops of its clock. With
+``test_mode`` at 1 the synchronizers are bypassed. Each reset must be held
+low for at least 4 periods of pclk and 4 of clk_core (80 ns at the nominal
+clocks), with both clocks running, which clears every pipeline and both
+sides of the bridge's handshake.
+
+rst_core_n alone resets all of clk_core: every channel is disabled, the
+registers return to their reset values (tuning tables to zero), the counters
+clear, the trace port drops ``trace_tvalid`` and the scheduler, FFT, power
+and readout are idle. The SRAM contents are not reset: the window must be
+loaded again (see Window), and the banks and frame buffers are written before
+they are read. While the APB side sees the core in reset, every APB access
+completes with PSLVERR = 1 and PRDATA = 0, and a write has no effect. An
+access under way when rst_core_n falls also completes with PSLVERR = 1. The
+APB side sees the reset end 2 to 3 pclk cycles after the core's own release,
+so an access that starts in the first pclk cycle after rst_core_n rises still
+completes with PSLVERR = 1, and one that starts 6 pclk cycles later or after
+completes normally.
+
+presetn alone resets the APB side: PREADY and PSLVERR are 0 while presetn is
+low, and an access under way is abandoned. If the core side has already
+performed it, a write stays applied. The core side and the data path carry on
+undisturbed. After presetn rises, the APB side waits until the core side has
+finished any handshake under way, then serves accesses normally; an access in
+the first cycle after presetn rises completes normally, with wait states.
+
+The bridge's held address, write data and read data registers have no reset,
+so a reset on one side never changes what the other side is sampling.
+
+Physical plan
+=============
+
+Level and outline
+-----------------
+
+The block is implemented flat. The die is a rectangle of width 1.3 times its
+height, sized for 62% standard-cell utilization, defined as standard-cell
+area (scan flip-flops, clock gates and taps included, at the first placement)
+over the core area less the macros and the keep-out. With A_c the cell area,
+A_m = 2.433 mm^2 of macros and A_k = 0.0625 mm^2 of keep-out, the core area
+is A_c/0.62 + A_m + A_k, and the die must not exceed 7 mm^2 (3,016 x
+2,320 um). The actual figures of the first synthesis and placement are in the
+run records.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east. The four channels'
+filter chains stand in four bands in the west third, channel 0 at the north,
+with the antenna capture and selector along the west edge. East of them, each
+channel's two frame buffers form a facing pair beside its band, pins towards
+a channel of about 70 um that holds their writer and first flip-flops. The
+scheduler, window, FFT and its three macros take the middle. The average and
+max-hold banks stand east of the FFT, north of the keep-out, as facing pairs,
+with the power stage between them and the FFT. The readout sits at the east
+edge at mid-height by the trace pins, and the APB slave, bridge and register
+file at the north edge by the APB pins. The 250 x 250 um keep-out at the
+south-east corner holds nothing of the block on any layer.
+
+All macro pins are on the bottom edge in Metal2, and macros block Metal1 to
+Metal4, so signals cross a macro only on Metal5, which runs east to west.
+Macros are placed in R0 or MX only, on the manufacturing grid.
+
+Power grid
+----------
+
+The grid has Metal1 rails, vertical TopMetal1 straps with via stacks down to
+the rails, and horizontal Metal5 straps over the macros only, across their
+Metal4 supply pins. TopMetal2 carries nothing of the block. The static drop
+must stay within 2.5% on each rail.
+
+Macro timing
+------------
+
+At the slow corner the 512x32 macro gives read data 6.56 to 6.70 ns after its
+clock, so every macro's read data goes to a flip-flop at its pins, inside its
+wrapper, and reads take two cycles. The macros' clock pins are fed 0.3 to
+0.5 ns ahead of their capture flip-flops, which helps both that path and the
+hold of the macros' own inputs (1.03 ns on data pins at the slow corner).
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop. The chains are stitched by placement,
+each within one clock domain, balanced at 1,480 flip-flops or fewer, and none
+ends on a synchronizer's first stage. Clock gates take ``scan_en`` as their
+test enable.
