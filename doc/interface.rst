@@ -10,36 +10,130 @@ is in the specification (Zoom spectrum monitor: specification).
 Ports
 =====
 
-=====================  =====  ====  ========  ===========================================
-Port                   Dir    Bits  Clock     Use
-=====================  =====  ====  ========  ===========================================
-clk_core               in     1     -         data path clock, 130 MHz
-rst_core_n             in     1     async     core reset, active low
-ant0_tdata .. ant3_    in     32    clk_core  antenna samples, I in 15:0, Q in 31:16
-tdata
-ant0_tvalid .. ant3_   in     1     clk_core  sample valid; no back-pressure
-tvalid
-ant0_tuser .. ant3_    in     1     clk_core  overrange bit of the sample
-tuser
-pclk                   in     1     -         APB clock, 50 MHz
-presetn                in     1     async     APB reset, active low
-apb_psel               in     1     pclk      APB select
-apb_penable            in     1     pclk      APB enable
-apb_pwrite             in     1     pclk      APB write
-apb_paddr              in     12    pclk      APB byte address; bits 1:0 are ignored
-apb_pwdata             in     32    pclk      APB write data
-apb_prdata             out    32    pclk      APB read data
-apb_pready             out    1     pclk      APB ready
-apb_pslverr            out    1     pclk      APB error
-trace_tdata            out    64    clk_core  trace record
-trace_tvalid           out    1     clk_core  record valid
-trace_tlast            out    1     clk_core  last record of a segment
-trace_tready           in     1     clk_core  sink ready
-scan_en                in     1     -         scan shift enable; 0 in functional mode
-test_mode              in     1     -         test mode; bypasses reset synchronizers
-scan_in                in     24    clk_core  scan chain inputs (chain 23 on pclk)
-scan_out               out    24    clk_core  scan chain outputs (chain 23 on pclk)
-=====================  =====  ====  ========  ===========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 6 10 52
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Use
+   * - clk_core
+     - in
+     - 1
+     - none
+     - data path clock, 130 MHz
+   * - rst_core_n
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - antN_tdata (N = 0 to 3)
+     - in
+     - 32
+     - clk_core
+     - antenna samples, I in 15:0, Q in 31:16
+   * - antN_tvalid
+     - in
+     - 1
+     - clk_core
+     - sample valid; no back-pressure
+   * - antN_tuser
+     - in
+     - 1
+     - clk_core
+     - overrange bit of the sample
+   * - pclk
+     - in
+     - 1
+     - none
+     - APB clock, 50 MHz
+   * - presetn
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - apb_psel
+     - in
+     - 1
+     - pclk
+     - APB select
+   * - apb_penable
+     - in
+     - 1
+     - pclk
+     - APB enable
+   * - apb_pwrite
+     - in
+     - 1
+     - pclk
+     - APB write
+   * - apb_paddr
+     - in
+     - 12
+     - pclk
+     - APB byte address; bits 1:0 are ignored
+   * - apb_pwdata
+     - in
+     - 32
+     - pclk
+     - APB write data
+   * - apb_prdata
+     - out
+     - 32
+     - pclk
+     - APB read data
+   * - apb_pready
+     - out
+     - 1
+     - pclk
+     - APB ready
+   * - apb_pslverr
+     - out
+     - 1
+     - pclk
+     - APB error
+   * - trace_tdata
+     - out
+     - 64
+     - clk_core
+     - trace record
+   * - trace_tvalid
+     - out
+     - 1
+     - clk_core
+     - record valid
+   * - trace_tlast
+     - out
+     - 1
+     - clk_core
+     - last record of a segment
+   * - trace_tready
+     - in
+     - 1
+     - clk_core
+     - sink ready
+   * - scan_en
+     - in
+     - 1
+     - none
+     - scan shift enable; 0 in functional mode
+   * - test_mode
+     - in
+     - 1
+     - none
+     - test mode; bypasses the reset synchronizers
+   * - scan_in
+     - in
+     - 24
+     - clk_core
+     - scan chain inputs (chain 23 on pclk)
+   * - scan_out
+     - out
+     - 24
+     - clk_core
+     - scan chain outputs (chain 23 on pclk)
 
 The antenna inputs follow AXI4-Stream without TREADY. The trace port follows
 AXI4-Stream: a record moves in a cycle with ``trace_tvalid`` and
@@ -123,48 +217,40 @@ content is undefined after rst_core_n.
 When requests meet
 ==================
 
-=======================================  =================================================
-Case                                     Outcome
-=======================================  =================================================
-Write to CTRL, FRAMES, SETTLE or          While the channel is enabled, FRAMES, SETTLE,
-OFFSETS of an enabled channel             OFFSETS and CTRL's antenna and decimation fields
-                                         ignore writes; a CTRL write takes only its enable
-                                         bit. Settings are fixed for the whole run.
-Write to a running channel's TABLE        Applied at once. The entry is used by every
-                                         segment whose tuning word is read after the
-                                         write (one segment ahead, see Sequencer). A write
-                                         in the cycle of that read is seen by the next read.
-Enable of a channel                      Its front end, counters DROPPED and LOST and frame
-                                         buffer clear, and it starts with the next valid
-                                         sample of its antenna, at segment 0, table entry 0.
-Disable of a channel                     Its front end stops at once and frames waiting in
-                                         its buffer are discarded. A frame already taken
-                                         finishes; an open segment is abandoned without a
-                                         readout; a pending readout completes. Frames of
-                                         the old run finish within 2,000 cycles, before a
-                                         new run's first frame is ready.
-Window access while frames run           The access waits until no frame is being read
-                                         (up to one slot, 512 cycles); every frame uses one
-                                         window throughout.
-Readout against the next segment's        The next segment's frames wait in the frame
-frames                                   buffer until the readout's last beat; frames that
-                                         wait too long are dropped and counted.
-Two-port macro, one address on both       Never happens: the frame buffers, FFT delays and
-ports                                    banks keep their read and write addresses apart
-                                         (specification, Data path).
-Frame ready on several channels           Round-robin, one frame per 512-cycle slot; an
-                                         empty frame that closes a segment goes first.
-APB access during rst_core_n              PSLVERR = 1, PRDATA = 0, a write has no effect.
-APB access under way when rst_core_n      Completes with PSLVERR = 1.
-falls
-APB access in the first cycle after       Completes with PSLVERR = 1; from 6 pclk cycles
-rst_core_n rises                          after the release, normal.
-APB access during presetn                 Not served: PREADY is 0.
-APB access in the first cycle after       Completes normally, with wait states.
-presetn rises
-presetn during an access                  The access is abandoned; a write that the core
-                                         side had performed stays applied.
-=======================================  =================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Write to CTRL, FRAMES, SETTLE or OFFSETS of an enabled channel
+     - While the channel is enabled, FRAMES, SETTLE, OFFSETS and the antenna and decimation fields of CTRL ignore writes, and a CTRL write takes only its enable bit. Settings are fixed for the whole run.
+   * - Write to a running channel's TABLE
+     - Applied at once. The entry is used by every segment whose tuning word is read after the write, which is read one segment ahead (specification, Sequencer and retune). A write in the cycle of that read is seen by the next read.
+   * - Enable of a channel
+     - Its front end, its DROPPED and LOST counters and its frame buffer clear, and it starts with the next valid sample of its antenna, at segment 0 and table entry 0.
+   * - Disable of a channel
+     - Its front end stops at once and frames waiting in its buffer are discarded. A frame already taken finishes, an open segment is abandoned without a readout, and a pending readout completes. Frames of the old run finish within 2,000 cycles, before a new run's first frame is ready.
+   * - Window access while frames run
+     - The access waits until no frame is being read (up to one slot, 512 cycles). Every frame uses one window throughout.
+   * - Readout against the next segment's frames
+     - The next segment's frames wait in the frame buffer until the readout's last beat. Frames that wait too long are dropped and counted.
+   * - Two-port macro, one address on both ports
+     - Never happens. The frame buffers, FFT delays and banks keep their read and write addresses apart (specification, Data path).
+   * - Frames ready on several channels
+     - Round-robin, one frame per 512-cycle slot. An empty frame that closes a segment goes first.
+   * - APB access during rst_core_n
+     - PSLVERR = 1 and PRDATA = 0, and a write has no effect.
+   * - APB access under way when rst_core_n falls
+     - Completes with PSLVERR = 1.
+   * - APB access in the first cycle after rst_core_n rises
+     - Completes with PSLVERR = 1. From 6 pclk cycles after the release, accesses complete normally.
+   * - APB access during presetn
+     - Not served, PREADY is 0.
+   * - APB access in the first cycle after presetn rises
+     - Completes normally, with wait states.
+   * - presetn during an access
+     - The access is abandoned. A write that the core side had already performed stays applied.
 
 Resets
 ======
