@@ -82,7 +82,7 @@ The arctangent table t_i = round(atan(2^-i) * 2^20 / (2*pi)) is
   20, 10, 5
 
 The CORDIC gain is about 1.6468, so the mixer's gain is about 6.587 and its
-largest output magnitude is 4 * 32768 * sqrt(2) * 1.6468 = 305,200, within
+largest output magnitude is 4 * 32768 * sqrt(2) * 1.6468 = 305,250, within
 20 bits. The new tuning word and the zero phase apply exactly from the first
 input sample of a segment. In the RTL the load happens at most 5 cycles after
 the segment's last sample is accepted at the pins, and an assertion holds
@@ -143,8 +143,8 @@ inverse of the cascade CIC (its large-R response, sinc^4 at the CIC's output
 rate), hb1 and hb2, over 0 to 0.39 of the output rate, with a weight of 0.05
 on the band above 0.47. They were rounded to units of 1/4096 and the centre
 tap set so that the sum is exactly 4096. The cascade is then flat within
-0.13 dB up to 0.375 of the output rate (the edge of the central 384 bins)
-and 0.6 dB down at 0.4. The gain from an antenna to the FIR output is about
+0.13 dB (0.18 dB at D = 8) up to 0.375 of the output rate, the edge of the
+central 384 bins, and 0.43 to 0.58 dB down at 0.4. The gain from an antenna to the FIR output is about
 6.587/16 = 0.41.
 
 Output sample m of the channel is produced by input sample D*m + D - 1, so
@@ -166,7 +166,9 @@ that an output can depend on: 4*R for the CIC (its impulse response of
 hb1, 11 for hb2 and 11 for the FIR. The mixer passes the bit unchanged. So an
 output sample is marked exactly when an overranged antenna sample lies within
 the support of the whole filter chain for that output, together with up to 3
-later inputs. A frame is marked when any of its 512 samples is marked.
+later inputs. Combined over the chain, output sample m is marked exactly when
+a marked input sample n0 lies in D*m - 66*R <= n0 <= D*m + D - 1. A frame is
+marked when any of its 512 samples is marked.
 
 The frame's mark sets the channel's sticky overrange status bit when the
 frame reaches the power stage. The late change will use it to leave such
@@ -224,7 +226,9 @@ When a ready frame tagged ``last`` is dropped:
   sticky lost bit.
 
 So a trace stall never corrupts a sum, and a channel recovers by itself once
-the stall ends.
+the stall ends. The frames that a segment sums are those taken: after a stall
+they are its last frames when the first ones expired while waiting, and its
+first frames when a last frame expired after the segment opened.
 
 Window
 ------
