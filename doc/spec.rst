@@ -291,6 +291,13 @@ of its write so that the ports never meet on one address. The 64 delay uses
 the 64x64 single-port macro, two samples a word, writing and reading on
 alternate cycles. The shorter delays are flip-flops.
 
+A slot's frame is marked by ``in_valid`` in its first cycle, and the slot's
+tag and valid travel with it. The first output of a slot leaves 533 cycles
+after its first input (511 cycles of feedback delay, a register in each of
+the 9 butterflies, 3 in each of the 4 twiddle rotators and 1 at the input).
+The rotator after stage 7 sees only W(0), W(64), W(128) and W(192) and is
+built for those four.
+
 Power and max-hold
 ------------------
 

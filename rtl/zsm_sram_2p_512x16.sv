@@ -9,6 +9,7 @@ module zsm_sram_2p_512x16 (
 );
 
   logic [16-1:0] dout;
+  logic [16-1:0] unused_a_dout;
   logic [16-1:0] rd_data_q;
 
   // port A writes, port B reads; BIST is tied off
@@ -20,7 +21,7 @@ module zsm_sram_2p_512x16 (
     .A_ADDR(wr_addr),
     .A_DIN(wr_data),
     .A_DLY(1'b1),
-    .A_DOUT(),
+    .A_DOUT(unused_a_dout),
     .A_BM({16{1'b1}}),
     .A_BIST_CLK(1'b0),
     .A_BIST_EN(1'b0),
