@@ -32,7 +32,10 @@ Numbering of samples
 --------------------
 
 When a channel is enabled, its input sample counter n starts at 0 with the
-first valid sample of the selected antenna. Every filter state of the channel
+first valid sample of the selected antenna. A sample at the pins in cycle t
+belongs to the run exactly when ``CTRL.enable`` is 1 in cycle t + 1. After
+the enable falls, the channel discards its outputs at once and drops its ready
+frames without counting them as dropped. Every filter state of the channel
 is zero at that point, and inputs before n = 0 count as zero.
 
 Segment j of a channel covers input samples j*K*D to (j+1)*K*D - 1, where
@@ -184,7 +187,8 @@ across segments. Address bit 9 selects the macro and bits 8 to 0 the word.
 The word holds I in bits 15 to 0 and Q in bits 31 to 16. A segment keeps a
 multiple of 256 samples, so every frame starts at a multiple of 256.
 
-A frame is ready when its last sample is written. A ready frame that has not
+A frame is ready when its last sample is written, and at most two frames can
+be ready and not expired at once, so the frame queue holds two. A ready frame that has not
 been taken by the scheduler when the writer writes the sample 960 places after
 its first sample is dropped, counted in the channel's ``DROPPED`` register and
 sets the sticky dropped bit. A taken frame is read at one sample per cycle,
@@ -356,10 +360,10 @@ Sequencer and retune
 
 The sequencer counts the channel's input samples. The tuning word of segment
 j + 1 is read from the table at the first input sample of segment j (segment
-0's word is read when the channel is enabled), and it is loaded into the NCO
-from the first sample of segment j + 1 with the phase at zero. A table write
-in the same cycle as that read is seen by the next read of that entry, not
-this one. The filter chain is never reset at a retune.
+0's word is read in the first cycle of the enable, and sees writes up to the
+cycle before), and it is loaded into the NCO from the first sample of segment
+j + 1 with the phase at zero. A table write in the same cycle as that read is
+seen by the next read of that entry, not this one. The filter chain is never reset at a retune.
 
 Throughput
 ==========
