@@ -14,7 +14,6 @@ module zsm_cfir (
 );
 
   localparam int TAPS = 11;
-  localparam int STAGES = 4;
 
   // delay line, newest sample at tap 0
   logic [19:0] line_i [TAPS];
@@ -55,13 +54,12 @@ module zsm_cfir (
     end
   end
 
-  // I and then Q through one arithmetic pipeline
+  // I and then Q through one arithmetic pipeline: the tap pairs in the lane
+  // cycle, the products and their sum in the next
   logic lane_i_q;
   logic lane_q_q;
   logic fire_ovr_q;
-  logic valid [STAGES+1];
-  logic is_q [STAGES+1];
-  logic ovr [STAGES+1];
+  logic lane_valid;
   logic [19:0] tap [TAPS];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -82,118 +80,62 @@ module zsm_cfir (
     assign tap[k] = lane_q_q ? line_q[k] : line_i[k];
   end
 
-  assign valid[0] = lane_i_q | lane_q_q;
-  assign is_q[0] = lane_q_q;
-  assign ovr[0] = fire_ovr_q;
+  assign lane_valid = lane_i_q | lane_q_q;
 
-  for (genvar s = 0; s < STAGES; s++) begin : g_control
-    logic valid_q;
-    logic is_q_q;
-    logic ovr_q;
+  logic sum_valid_q;
+  logic sum_is_q_q;
+  logic sum_ovr_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        valid_q <= 1'b0;
-        is_q_q <= 1'b0;
-        ovr_q <= 1'b0;
-      end else begin
-        valid_q <= valid[s] & ~clear;
-        is_q_q <= is_q[s];
-        ovr_q <= ovr[s];
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid_q <= 1'b0;
+      sum_is_q_q <= 1'b0;
+      sum_ovr_q <= 1'b0;
+    end else begin
+      sum_valid_q <= lane_valid & ~clear;
+      sum_is_q_q <= lane_q_q;
+      sum_ovr_q <= fire_ovr_q;
     end
-
-    assign valid[s+1] = valid_q;
-    assign is_q[s+1] = is_q_q;
-    assign ovr[s+1] = ovr_q;
   end
 
-  // c = 34 -43 7 127 -381 4608 -381 127 7 -43 34, in shift-add form
-  logic stage1_clk;
-  logic stage2_clk;
-  logic stage3_clk;
-  logic stage4_clk;
+  // pairs
+  logic pair_clk;
   logic [20:0] pair_q [5];
   logic [19:0] centre_q;
-  logic [26:0] times34_q;
-  logic [26:0] times40_q;
-  logic [22:0] times3a_q;
-  logic [23:0] times7_q;
-  logic [27:0] times127_q;
-  logic [29:0] times384_q;
-  logic [22:0] times3b_q;
-  logic [33:0] times4608_q;
-  logic [30:0] part0_q;
-  logic [30:0] part1_q;
-  logic [30:0] part2_q;
-  logic [34:0] part3_q;
-  logic [34:0] half0_q;
-  logic [34:0] half1_q;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [35:0] total;
-  /* verilator lint_on UNUSEDSIGNAL */
 
-  zsm_clock_gate u_gate1 (
+  zsm_clock_gate u_pair_gate (
     .clk(clk),
-    .enable(valid[0]),
+    .enable(lane_valid),
     .test_enable(scan_en),
-    .gclk(stage1_clk)
+    .gclk(pair_clk)
   );
 
-  zsm_clock_gate u_gate2 (
-    .clk(clk),
-    .enable(valid[1]),
-    .test_enable(scan_en),
-    .gclk(stage2_clk)
-  );
-
-  zsm_clock_gate u_gate3 (
-    .clk(clk),
-    .enable(valid[2]),
-    .test_enable(scan_en),
-    .gclk(stage3_clk)
-  );
-
-  zsm_clock_gate u_gate4 (
-    .clk(clk),
-    .enable(valid[3]),
-    .test_enable(scan_en),
-    .gclk(stage4_clk)
-  );
-
-  // pairs
-  always_ff @(posedge stage1_clk) begin
+  always_ff @(posedge pair_clk) begin
     for (int k = 0; k < 5; k++) begin
       pair_q[k] <= 21'($signed(tap[k])) + 21'($signed(tap[TAPS-1-k]));
     end
     centre_q <= tap[5];
   end
 
-  // products; -43 = -40 - 3, -381 = -384 + 3, and 2^15 rounds
-  always_ff @(posedge stage2_clk) begin
-    times34_q <= (27'($signed(pair_q[0])) <<< 5) + (27'($signed(pair_q[0])) <<< 1);
-    times40_q <= (27'($signed(pair_q[1])) <<< 5) + (27'($signed(pair_q[1])) <<< 3);
-    times3a_q <= (23'($signed(pair_q[1])) <<< 1) + 23'($signed(pair_q[1]));
-    times7_q <= (24'($signed(pair_q[2])) <<< 3) - 24'($signed(pair_q[2]));
-    times127_q <= (28'($signed(pair_q[3])) <<< 7) - 28'($signed(pair_q[3]));
-    times384_q <= (30'($signed(pair_q[4])) <<< 8) + (30'($signed(pair_q[4])) <<< 7);
-    times3b_q <= (23'($signed(pair_q[4])) <<< 1) + 23'($signed(pair_q[4]));
-    times4608_q <= (34'($signed(centre_q)) <<< 12) + (34'($signed(centre_q)) <<< 9) + 34'd32768;
+  // c = 34 -43 7 127 -381 4608 -381 127 7 -43 34 in shift-add form, with
+  // -43 = -32 - 8 - 2 - 1, -381 = -256 - 128 + 2 + 1, and 2^15 rounds
+  logic [35:0] wide [6];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0] total;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  for (genvar k = 0; k < 5; k++) begin : g_wide
+    assign wide[k] = 36'($signed(pair_q[k]));
   end
 
-  always_ff @(posedge stage3_clk) begin
-    part0_q <= 31'($signed(times34_q)) - 31'($signed(times40_q));
-    part1_q <= 31'($signed(times7_q)) - 31'($signed(times3a_q));
-    part2_q <= 31'($signed(times127_q)) - 31'($signed(times384_q));
-    part3_q <= 35'($signed(times3b_q)) + 35'($signed(times4608_q));
-  end
+  assign wide[5] = 36'($signed(centre_q));
 
-  always_ff @(posedge stage4_clk) begin
-    half0_q <= 35'($signed(part0_q)) + 35'($signed(part1_q));
-    half1_q <= 35'($signed(part2_q)) + part3_q;
-  end
-
-  assign total = 36'($signed(half0_q)) + 36'($signed(half1_q));
+  assign total = (wide[0] <<< 5) + (wide[0] <<< 1)
+               - (wide[1] <<< 5) - (wide[1] <<< 3) - (wide[1] <<< 1) - wide[1]
+               + (wide[2] <<< 3) - wide[2]
+               + (wide[3] <<< 7) - wide[3]
+               - (wide[4] <<< 8) - (wide[4] <<< 7) + (wide[4] <<< 1) + wide[4]
+               + (wide[5] <<< 12) + (wide[5] <<< 9) + 36'd32768;
 
   // sat_16 of total >>> 16
   logic [15:0] result;
@@ -218,14 +160,14 @@ module zsm_cfir (
 
   zsm_clock_gate u_result_i_gate (
     .clk(clk),
-    .enable(valid[STAGES] & ~is_q[STAGES]),
+    .enable(sum_valid_q & ~sum_is_q_q),
     .test_enable(scan_en),
     .gclk(result_i_clk)
   );
 
   zsm_clock_gate u_result_q_gate (
     .clk(clk),
-    .enable(valid[STAGES] & is_q[STAGES]),
+    .enable(sum_valid_q & sum_is_q_q),
     .test_enable(scan_en),
     .gclk(result_q_clk)
   );
@@ -236,14 +178,14 @@ module zsm_cfir (
 
   always_ff @(posedge result_q_clk) begin
     out_q_q <= result;
-    out_ovr_q <= ovr[STAGES];
+    out_ovr_q <= sum_ovr_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
     end else begin
-      out_valid_q <= valid[STAGES] & is_q[STAGES] & ~clear;
+      out_valid_q <= sum_valid_q & sum_is_q_q & ~clear;
     end
   end
 

@@ -103,17 +103,6 @@ module zsm_cic (
     dump_ovr_q <= (rem_next != 8'd0);
   end
 
-  // combs, one stage per cycle
-  logic [39:0] comb_in_i [5];
-  logic [39:0] comb_in_q [5];
-  logic comb_valid [5];
-  logic comb_ovr [5];
-
-  assign comb_in_i[0] = int4_i;
-  assign comb_in_q[0] = int4_q;
-  assign comb_valid[0] = dump_q;
-  assign comb_ovr[0] = dump_ovr_q;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_q <= 1'b0;
@@ -122,42 +111,33 @@ module zsm_cic (
     end
   end
 
+  // combs, all four in the cycle after the dump, while s4 holds its new value
+  logic [39:0] comb_i [5];
+  logic [39:0] comb_q [5];
+  logic [39:0] last_i_q [4];
+  logic [39:0] last_q_q [4];
+  logic comb_clk;
+
+  assign comb_i[0] = int4_i;
+  assign comb_q[0] = int4_q;
+
   for (genvar k = 0; k < 4; k++) begin : g_comb
-    logic comb_clk;
-    logic [39:0] last_i_q;
-    logic [39:0] last_q_q;
-    logic [39:0] diff_i_q;
-    logic [39:0] diff_q_q;
-    logic ovr_q;
-    logic valid_q;
+    assign comb_i[k+1] = comb_i[k] - last_i_q[k];
+    assign comb_q[k+1] = comb_q[k] - last_q_q[k];
+  end
 
-    zsm_clock_gate u_gate (
-      .clk(clk),
-      .enable(comb_valid[k] | clear),
-      .test_enable(scan_en),
-      .gclk(comb_clk)
-    );
+  zsm_clock_gate u_comb_gate (
+    .clk(clk),
+    .enable(dump_q | clear),
+    .test_enable(scan_en),
+    .gclk(comb_clk)
+  );
 
-    always_ff @(posedge comb_clk) begin
-      last_i_q <= clear ? 40'd0 : comb_in_i[k];
-      last_q_q <= clear ? 40'd0 : comb_in_q[k];
-      diff_i_q <= comb_in_i[k] - last_i_q;
-      diff_q_q <= comb_in_q[k] - last_q_q;
-      ovr_q <= comb_ovr[k];
+  always_ff @(posedge comb_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      last_i_q[k] <= clear ? 40'd0 : comb_i[k];
+      last_q_q[k] <= clear ? 40'd0 : comb_q[k];
     end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        valid_q <= 1'b0;
-      end else begin
-        valid_q <= comb_valid[k] & ~clear;
-      end
-    end
-
-    assign comb_in_i[k+1] = diff_i_q;
-    assign comb_in_q[k+1] = diff_q_q;
-    assign comb_valid[k+1] = valid_q;
-    assign comb_ovr[k+1] = ovr_q;
   end
 
   // gain R^4 removed by a shift of 4 log2(R)
@@ -171,9 +151,9 @@ module zsm_cic (
     endcase
   endfunction
 
-  assign out_valid = comb_valid[4];
-  assign out_i = scale(comb_in_i[4][39:4], dec);
-  assign out_q = scale(comb_in_q[4][39:4], dec);
-  assign out_ovr = comb_ovr[4];
+  assign out_valid = dump_q & ~clear;
+  assign out_i = scale(comb_i[4][39:4], dec);
+  assign out_q = scale(comb_q[4][39:4], dec);
+  assign out_ovr = dump_ovr_q;
 
 endmodule

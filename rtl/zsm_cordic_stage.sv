@@ -1,6 +1,7 @@
 module zsm_cordic_stage #(
   parameter int STEP = 0,
-  parameter logic [20:0] ANGLE = 21'd0,
+  parameter logic [20:0] FIRST_ANGLE = 21'd0,
+  parameter logic [20:0] SECOND_ANGLE = 21'd0,
   parameter int Z_BITS = 21
 ) (
   input  logic clk,
@@ -19,24 +20,46 @@ module zsm_cordic_stage #(
   input  logic scan_en
 );
 
-  // rotate towards z = 0; one adder each, the direction set by the sign of z
-  logic positive;
-  logic [19:0] x_shift;
-  logic [19:0] y_shift;
+  // two iterations, STEP and STEP + 1, each with one adder per value and the
+  // direction set by the sign of z before it; the low bit carries in 1 for a
+  // subtraction
+  logic first_positive;
+  logic [19:0] first_x_shift;
+  logic [19:0] first_y_shift;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [20:0] x_sum;
-  logic [20:0] y_sum;
-  logic [21:0] z_sum;
+  logic [20:0] first_x_sum;
+  logic [20:0] first_y_sum;
+  logic [21:0] first_z_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [19:0] mid_x;
+  logic [19:0] mid_y;
+  logic [20:0] mid_z;
+
+  assign first_positive = ~in_z[20];
+  assign first_x_shift = 20'($signed(in_x) >>> STEP);
+  assign first_y_shift = 20'($signed(in_y) >>> STEP);
+  assign first_x_sum = {in_x, 1'b1} + {first_y_shift ^ {20{first_positive}}, first_positive};
+  assign first_y_sum = {in_y, 1'b1} + {first_x_shift ^ {20{~first_positive}}, ~first_positive};
+  assign first_z_sum = {in_z, 1'b1} + {FIRST_ANGLE ^ {21{first_positive}}, first_positive};
+  assign mid_x = first_x_sum[20:1];
+  assign mid_y = first_y_sum[20:1];
+  assign mid_z = first_z_sum[21:1];
+
+  logic second_positive;
+  logic [19:0] second_x_shift;
+  logic [19:0] second_y_shift;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [20:0] second_x_sum;
+  logic [20:0] second_y_sum;
+  logic [21:0] second_z_sum;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign positive = ~in_z[20];
-  assign x_shift = 20'($signed(in_x) >>> STEP);
-  assign y_shift = 20'($signed(in_y) >>> STEP);
-
-  // the low bit carries in 1 for a subtraction
-  assign x_sum = {in_x, 1'b1} + {y_shift ^ {20{positive}}, positive};
-  assign y_sum = {in_y, 1'b1} + {x_shift ^ {20{~positive}}, ~positive};
-  assign z_sum = {in_z, 1'b1} + {ANGLE ^ {21{positive}}, positive};
+  assign second_positive = ~mid_z[20];
+  assign second_x_shift = 20'($signed(mid_x) >>> (STEP + 1));
+  assign second_y_shift = 20'($signed(mid_y) >>> (STEP + 1));
+  assign second_x_sum = {mid_x, 1'b1} + {second_y_shift ^ {20{second_positive}}, second_positive};
+  assign second_y_sum = {mid_y, 1'b1} + {second_x_shift ^ {20{~second_positive}}, ~second_positive};
+  assign second_z_sum = {mid_z, 1'b1} + {SECOND_ANGLE ^ {21{second_positive}}, second_positive};
 
   logic stage_clk;
   logic valid_q;
@@ -53,9 +76,9 @@ module zsm_cordic_stage #(
   );
 
   always_ff @(posedge stage_clk) begin
-    x_q <= x_sum[20:1];
-    y_q <= y_sum[20:1];
-    z_q <= z_sum[Z_BITS:1];
+    x_q <= second_x_sum[20:1];
+    y_q <= second_y_sum[20:1];
+    z_q <= second_z_sum[Z_BITS:1];
     ovr_q <= in_ovr;
   end
 

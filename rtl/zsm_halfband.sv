@@ -17,39 +17,27 @@ module zsm_halfband #(
 
   // TAPS = 7 is the first stage (h = -1 0 9 16 9 0 -1, shift 5), TAPS = 11 the
   // second (h = 3 0 -25 0 150 256 150 0 -25 0 3, shift 9)
-  localparam int STAGES = (TAPS == 7) ? 2 : 4;
-
-  // delay lines, newest sample at tap 0
-  logic [19:0] line_i [TAPS];
-  logic [19:0] line_q [TAPS];
-  logic line_clk;
-
-  zsm_clock_gate u_line_gate (
-    .clk(clk),
-    .enable(in_valid | clear),
-    .test_enable(scan_en),
-    .gclk(line_clk)
-  );
-
-  always_ff @(posedge line_clk) begin
-    line_i[0] <= clear ? 20'd0 : in_i;
-    line_q[0] <= clear ? 20'd0 : in_q;
-    for (int k = 1; k < TAPS; k++) begin
-      line_i[k] <= clear ? 20'd0 : line_i[k-1];
-      line_q[k] <= clear ? 20'd0 : line_q[k-1];
-    end
-  end
+  localparam int ODD_TAPS = (TAPS + 1) / 2;
+  localparam int EVEN_TAPS = (TAPS + 1) / 4;
 
   // odd inputs produce an output; overrange window of TAPS inputs
   logic odd_q;
   logic [3:0] rem_q;
   logic [3:0] rem_next;
   logic fire;
+  logic control_clk;
 
   assign rem_next = in_ovr ? 4'(TAPS) : ((rem_q == 4'd0) ? 4'd0 : rem_q - 4'd1);
   assign fire = in_valid && !clear && odd_q;
 
-  always_ff @(posedge line_clk or negedge rst_n) begin
+  zsm_clock_gate u_control_gate (
+    .clk(clk),
+    .enable(in_valid | clear),
+    .test_enable(scan_en),
+    .gclk(control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       odd_q <= 1'b0;
       rem_q <= '0;
@@ -62,14 +50,55 @@ module zsm_halfband #(
     end
   end
 
-  // I and then Q through one arithmetic pipeline
+  // delay lines split by input parity, newest sample first; of the even
+  // samples only the centre tap has a coefficient, so that line ends there
+  logic [19:0] odd_line_i [ODD_TAPS];
+  logic [19:0] odd_line_q [ODD_TAPS];
+  logic [19:0] even_line_i [EVEN_TAPS];
+  logic [19:0] even_line_q [EVEN_TAPS];
+  logic odd_clk;
+  logic even_clk;
+
+  zsm_clock_gate u_odd_gate (
+    .clk(clk),
+    .enable((in_valid & odd_q) | clear),
+    .test_enable(scan_en),
+    .gclk(odd_clk)
+  );
+
+  zsm_clock_gate u_even_gate (
+    .clk(clk),
+    .enable((in_valid & ~odd_q) | clear),
+    .test_enable(scan_en),
+    .gclk(even_clk)
+  );
+
+  always_ff @(posedge odd_clk) begin
+    odd_line_i[0] <= clear ? 20'd0 : in_i;
+    odd_line_q[0] <= clear ? 20'd0 : in_q;
+    for (int k = 1; k < ODD_TAPS; k++) begin
+      odd_line_i[k] <= clear ? 20'd0 : odd_line_i[k-1];
+      odd_line_q[k] <= clear ? 20'd0 : odd_line_q[k-1];
+    end
+  end
+
+  always_ff @(posedge even_clk) begin
+    even_line_i[0] <= clear ? 20'd0 : in_i;
+    even_line_q[0] <= clear ? 20'd0 : in_q;
+    for (int k = 1; k < EVEN_TAPS; k++) begin
+      even_line_i[k] <= clear ? 20'd0 : even_line_i[k-1];
+      even_line_q[k] <= clear ? 20'd0 : even_line_q[k-1];
+    end
+  end
+
+  // I and then Q through one arithmetic pipeline: the tap pairs in the lane
+  // cycle, the products and their sum in the next
   logic lane_i_q;
   logic lane_q_q;
   logic fire_ovr_q;
-  logic valid [STAGES+1];
-  logic is_q [STAGES+1];
-  logic ovr [STAGES+1];
-  logic [19:0] tap [TAPS];
+  logic lane_valid;
+  logic [19:0] tap [ODD_TAPS];
+  logic [19:0] centre;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -85,160 +114,81 @@ module zsm_halfband #(
     end
   end
 
-  for (genvar k = 0; k < TAPS; k++) begin : g_tap
-    assign tap[k] = lane_q_q ? line_q[k] : line_i[k];
+  for (genvar k = 0; k < ODD_TAPS; k++) begin : g_tap
+    assign tap[k] = lane_q_q ? odd_line_q[k] : odd_line_i[k];
   end
 
-  assign valid[0] = lane_i_q | lane_q_q;
-  assign is_q[0] = lane_q_q;
-  assign ovr[0] = fire_ovr_q;
+  assign centre = lane_q_q ? even_line_q[EVEN_TAPS-1] : even_line_i[EVEN_TAPS-1];
 
-  for (genvar s = 0; s < STAGES; s++) begin : g_control
-    logic valid_q;
-    logic is_q_q;
-    logic ovr_q;
+  assign lane_valid = lane_i_q | lane_q_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        valid_q <= 1'b0;
-        is_q_q <= 1'b0;
-        ovr_q <= 1'b0;
-      end else begin
-        valid_q <= valid[s] & ~clear;
-        is_q_q <= is_q[s];
-        ovr_q <= ovr[s];
-      end
+  logic sum_valid_q;
+  logic sum_is_q_q;
+  logic sum_ovr_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid_q <= 1'b0;
+      sum_is_q_q <= 1'b0;
+      sum_ovr_q <= 1'b0;
+    end else begin
+      sum_valid_q <= lane_valid & ~clear;
+      sum_is_q_q <= lane_q_q;
+      sum_ovr_q <= fire_ovr_q;
     end
-
-    assign valid[s+1] = valid_q;
-    assign is_q[s+1] = is_q_q;
-    assign ovr[s+1] = ovr_q;
   end
 
+  logic pair_clk;
   logic [19:0] result;
 
+  zsm_clock_gate u_pair_gate (
+    .clk(clk),
+    .enable(lane_valid),
+    .test_enable(scan_en),
+    .gclk(pair_clk)
+  );
+
   if (TAPS == 7) begin : g_short
-    logic stage1_clk;
-    logic stage2_clk;
     logic [20:0] inner_q;
     logic [20:0] outer_q;
     logic [19:0] centre_q;
-    logic [25:0] side_q;
-    logic [24:0] middle_q;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [26:0] total;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    zsm_clock_gate u_gate1 (
-      .clk(clk),
-      .enable(valid[0]),
-      .test_enable(scan_en),
-      .gclk(stage1_clk)
-    );
-
-    zsm_clock_gate u_gate2 (
-      .clk(clk),
-      .enable(valid[1]),
-      .test_enable(scan_en),
-      .gclk(stage2_clk)
-    );
-
-    // pairs
-    always_ff @(posedge stage1_clk) begin
-      inner_q <= 21'($signed(tap[2])) + 21'($signed(tap[4]));
-      outer_q <= 21'($signed(tap[0])) + 21'($signed(tap[6]));
-      centre_q <= tap[3];
+    always_ff @(posedge pair_clk) begin
+      inner_q <= 21'($signed(tap[1])) + 21'($signed(tap[2]));
+      outer_q <= 21'($signed(tap[0])) + 21'($signed(tap[3]));
+      centre_q <= centre;
     end
 
-    // 9 * inner - outer, 16 * centre + rounding
-    always_ff @(posedge stage2_clk) begin
-      side_q <= (26'($signed(inner_q)) <<< 3) + 26'($signed(inner_q)) - 26'($signed(outer_q));
-      middle_q <= (25'($signed(centre_q)) <<< 4) + 25'd16;
-    end
-
-    assign total = 27'($signed(side_q)) + 27'($signed(middle_q));
+    // 9 inner - outer + 16 centre + rounding
+    assign total = (27'($signed(inner_q)) <<< 3) + 27'($signed(inner_q)) - 27'($signed(outer_q))
+                 + (27'($signed(centre_q)) <<< 4) + 27'd16;
     assign result = saturate(23'($signed(total[26:5])));
   end else begin : g_long
-    logic stage1_clk;
-    logic stage2_clk;
-    logic stage3_clk;
-    logic stage4_clk;
     logic [20:0] pair0_q;
     logic [20:0] pair2_q;
     logic [20:0] pair4_q;
     logic [19:0] centre_q;
-    logic [22:0] times3_q;
-    logic [23:0] times5b_q;
-    logic [23:0] times5c_q;
-    logic [29:0] middle_q;
-    logic [22:0] times3_d_q;
-    logic [25:0] times25_q;
-    logic [29:0] times150_q;
-    logic [29:0] middle_d_q;
-    logic [30:0] side_q;
-    logic [30:0] inner_q;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [31:0] total;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    zsm_clock_gate u_gate1 (
-      .clk(clk),
-      .enable(valid[0]),
-      .test_enable(scan_en),
-      .gclk(stage1_clk)
-    );
-
-    zsm_clock_gate u_gate2 (
-      .clk(clk),
-      .enable(valid[1]),
-      .test_enable(scan_en),
-      .gclk(stage2_clk)
-    );
-
-    zsm_clock_gate u_gate3 (
-      .clk(clk),
-      .enable(valid[2]),
-      .test_enable(scan_en),
-      .gclk(stage3_clk)
-    );
-
-    zsm_clock_gate u_gate4 (
-      .clk(clk),
-      .enable(valid[3]),
-      .test_enable(scan_en),
-      .gclk(stage4_clk)
-    );
-
-    // pairs
-    always_ff @(posedge stage1_clk) begin
-      pair0_q <= 21'($signed(tap[0])) + 21'($signed(tap[10]));
-      pair2_q <= 21'($signed(tap[2])) + 21'($signed(tap[8]));
-      pair4_q <= 21'($signed(tap[4])) + 21'($signed(tap[6]));
-      centre_q <= tap[5];
+    always_ff @(posedge pair_clk) begin
+      pair0_q <= 21'($signed(tap[0])) + 21'($signed(tap[5]));
+      pair2_q <= 21'($signed(tap[1])) + 21'($signed(tap[4]));
+      pair4_q <= 21'($signed(tap[2])) + 21'($signed(tap[3]));
+      centre_q <= centre;
     end
 
-    // 3a, 5b, 5c, 256 d + rounding
-    always_ff @(posedge stage2_clk) begin
-      times3_q <= (23'($signed(pair0_q)) <<< 1) + 23'($signed(pair0_q));
-      times5b_q <= (24'($signed(pair2_q)) <<< 2) + 24'($signed(pair2_q));
-      times5c_q <= (24'($signed(pair4_q)) <<< 2) + 24'($signed(pair4_q));
-      middle_q <= (30'($signed(centre_q)) <<< 8) + 30'd256;
-    end
-
-    // 25b = 5 (5b), 150c = 30 (5c)
-    always_ff @(posedge stage3_clk) begin
-      times3_d_q <= times3_q;
-      times25_q <= (26'($signed(times5b_q)) <<< 2) + 26'($signed(times5b_q));
-      times150_q <= (30'($signed(times5c_q)) <<< 5) - (30'($signed(times5c_q)) <<< 1);
-      middle_d_q <= middle_q;
-    end
-
-    always_ff @(posedge stage4_clk) begin
-      side_q <= 31'($signed(times3_d_q)) - 31'($signed(times25_q));
-      inner_q <= 31'($signed(times150_q)) + 31'($signed(middle_d_q));
-    end
-
-    assign total = 32'($signed(side_q)) + 32'($signed(inner_q));
+    // 3a - 25b + 150c + 256d + rounding, with 25 = 16 + 8 + 1 and
+    // 150 = 128 + 16 + 4 + 2
+    assign total = (32'($signed(pair0_q)) <<< 1) + 32'($signed(pair0_q))
+                 - (32'($signed(pair2_q)) <<< 4) - (32'($signed(pair2_q)) <<< 3) - 32'($signed(pair2_q))
+                 + (32'($signed(pair4_q)) <<< 7) + (32'($signed(pair4_q)) <<< 4)
+                 + (32'($signed(pair4_q)) <<< 2) + (32'($signed(pair4_q)) <<< 1)
+                 + (32'($signed(centre_q)) <<< 8) + 32'd256;
     assign result = saturate(total[31:9]);
   end
 
@@ -252,14 +202,14 @@ module zsm_halfband #(
 
   zsm_clock_gate u_result_i_gate (
     .clk(clk),
-    .enable(valid[STAGES] & ~is_q[STAGES]),
+    .enable(sum_valid_q & ~sum_is_q_q),
     .test_enable(scan_en),
     .gclk(result_i_clk)
   );
 
   zsm_clock_gate u_result_q_gate (
     .clk(clk),
-    .enable(valid[STAGES] & is_q[STAGES]),
+    .enable(sum_valid_q & sum_is_q_q),
     .test_enable(scan_en),
     .gclk(result_q_clk)
   );
@@ -270,14 +220,14 @@ module zsm_halfband #(
 
   always_ff @(posedge result_q_clk) begin
     out_q_q <= result;
-    out_ovr_q <= ovr[STAGES];
+    out_ovr_q <= sum_ovr_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
     end else begin
-      out_valid_q <= valid[STAGES] & is_q[STAGES] & ~clear;
+      out_valid_q <= sum_valid_q & sum_is_q_q & ~clear;
     end
   end
 

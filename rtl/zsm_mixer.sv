@@ -15,12 +15,14 @@ module zsm_mixer (
 );
 
   localparam int STEPS = 16;
+  localparam int STAGES = STEPS / 2;
   localparam logic [20:0] ATAN [STEPS] = '{
     21'd131072, 21'd77376, 21'd40884, 21'd20753, 21'd10417, 21'd5213, 21'd2607, 21'd1304,
     21'd652, 21'd326, 21'd163, 21'd81, 21'd41, 21'd20, 21'd10, 21'd5
   };
 
-  // width of z after each step, from its range over every start angle
+  // width of z after each step, from its range over every start angle; only
+  // every second step is registered
   localparam int Z_BITS [STEPS] = '{18, 18, 17, 16, 15, 14, 13, 12, 11, 10, 9, 8, 7, 6, 5, 4};
 
   // coarse rotation by quarter turns
@@ -53,11 +55,11 @@ module zsm_mixer (
     endcase
   end
 
-  logic [19:0] x_stage [STEPS+1];
-  logic [19:0] y_stage [STEPS+1];
-  logic [20:0] z_stage [STEPS+1];
-  logic ovr_stage [STEPS+1];
-  logic valid_stage [STEPS+1];
+  logic [19:0] x_stage [STAGES+1];
+  logic [19:0] y_stage [STAGES+1];
+  logic [20:0] z_stage [STAGES+1];
+  logic ovr_stage [STAGES+1];
+  logic valid_stage [STAGES+1];
   logic coarse_clk;
   logic coarse_valid_q;
   logic [19:0] coarse_x_q;
@@ -93,12 +95,13 @@ module zsm_mixer (
   assign ovr_stage[0] = coarse_ovr_q;
   assign valid_stage[0] = coarse_valid_q;
 
-  // fine rotation
-  for (genvar s = 0; s < STEPS; s++) begin : g_step
+  // fine rotation, two steps a cycle
+  for (genvar s = 0; s < STAGES; s++) begin : g_step
     zsm_cordic_stage #(
-      .STEP(s),
-      .ANGLE(ATAN[s]),
-      .Z_BITS(Z_BITS[s])
+      .STEP(2 * s),
+      .FIRST_ANGLE(ATAN[2*s]),
+      .SECOND_ANGLE(ATAN[2*s+1]),
+      .Z_BITS(Z_BITS[2*s+1])
     ) u_stage (
       .clk(clk),
       .rst_n(rst_n),
@@ -117,9 +120,9 @@ module zsm_mixer (
     );
   end
 
-  assign out_valid = valid_stage[STEPS];
-  assign out_x = x_stage[STEPS];
-  assign out_y = y_stage[STEPS];
-  assign out_ovr = ovr_stage[STEPS];
+  assign out_valid = valid_stage[STAGES];
+  assign out_x = x_stage[STAGES];
+  assign out_y = y_stage[STAGES];
+  assign out_ovr = ovr_stage[STAGES];
 
 endmodule
