@@ -217,14 +217,18 @@ channel is eligible when
 
 So every frame of a segment waits until the readout of the channel's previous
 segment has sent its last beat, and it is dropped if it waits too long. The
+first slot starts in the first cycle after reset, and the round-robin starts
+as if the last channel had been served. A slot is decided 6 cycles before it
+starts, and a frame that is ready then is taken. The
 frame that opens a segment carries the tag ``first``. A frame tagged ``last``
 closes the segment and sets the readout pending.
 
 When a ready frame tagged ``last`` is dropped:
 
 - if its segment is open, the scheduler sends an empty frame in the next slot
-  (before any other frame), tagged ``last`` and ``empty``, which closes the
-  segment and sets the readout pending;
+  (before any other frame, and even while a window access waits), tagged
+  ``last`` and ``empty`` with the segment's entry, which closes the segment
+  with the flags and frame count as they stand and sets the readout pending;
 - otherwise no frame of the segment was taken, and the segment is lost: it is
   neither read out nor waited for, and it is counted in ``LOST`` and sets the
   sticky lost bit.
@@ -326,6 +330,7 @@ frame:
   else with the larger of the code and the stored word.
 
 At the end of the frame both flags are set and the frame count rises by one.
+The max-hold code fits 15 bits, and bit 15 of the bank is written as 0.
 The average bank's write enable is one named register (``avg_we_q``) beside
 the bank, and the summed flag is set only by a frame whose writes were
 enabled. The late change will gate that register with the frame's overrange
@@ -351,9 +356,12 @@ readout tells the scheduler that the channel's readout is done. While a
 channel's readout is pending no frame of that channel enters the power stage,
 so the readout has the banks' port B to itself.
 
-The trace port is registered at the pins and a two-entry skid buffer absorbs
-the registered ``trace_tready``. It sends one record per cycle while
-``trace_tready`` is high.
+Every trace output comes from a flip-flop at the pins, and ``trace_tready``
+drives only the load enables of the output register and a two-entry skid
+buffer, so that the AXI4-Stream hold rule holds at one record per cycle. A
+four-record queue in front of the skid buffer covers the banks' two-cycle
+read. The port sends one record per cycle while ``trace_tready`` is high,
+with no gap between segments.
 
 Sequencer and retune
 --------------------
