@@ -444,7 +444,9 @@ and readout are idle. The SRAM contents are not reset: the window must be
 loaded again (see Window), and the banks and frame buffers are written before
 they are read. While the APB side sees the core in reset, every APB access
 completes with PSLVERR = 1 and PRDATA = 0, and a write has no effect. An
-access under way when rst_core_n falls also completes with PSLVERR = 1. The
+access under way when rst_core_n falls also completes with PSLVERR = 1,
+unless the core side answered it just before the reset, in which case it
+completes normally with the data from before the reset. The
 APB side sees the reset end 2 to 3 pclk cycles after the core's own release,
 so an access that starts in the first pclk cycle after rst_core_n rises still
 completes with PSLVERR = 1, and one that starts 6 pclk cycles later or after
@@ -458,7 +460,18 @@ finished any handshake under way, then serves accesses normally; an access in
 the first cycle after presetn rises completes normally, with wait states.
 
 The bridge's held address, write data and read data registers have no reset,
-so a reset on one side never changes what the other side is sampling.
+so a reset on one side never changes what the other side is sampling. The
+APB side takes no access for two pclk cycles after its own reset ends, while
+its synchronizers settle.
+
+Register rules that verification needs: CTRL's decimation field reads back
+as written, and codes 5 to 7 act as 4. Write protection depends on the enable
+before the write, so a write that enables a channel also takes its antenna
+and decimation fields. The sticky bits of CH_STATUS clear only by a write of
+1 or by rst_core_n, and an event in the cycle of the clearing write sets the
+bit again. DROPPED and LOST clear on the write that enables the channel, and
+an event in that cycle is not counted. The PERF counters are 32 bits and both
+stop when PERF_CYCLES reaches its maximum.
 
 Physical plan
 =============

@@ -68,7 +68,6 @@ module zsm
   // APB side of the bridge
   logic bridge_req;
   logic bridge_ack;
-  logic bridge_core_ready;
   logic bridge_write;
   logic [11:0] bridge_addr;
   logic [31:0] bridge_wdata;
