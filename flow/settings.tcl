@@ -1,0 +1,109 @@
+# platform
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set macro_masters {
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_2P_512x16_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x16_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+set macro_lefs {}
+set slow_libs [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $macro_masters {
+  lappend macro_lefs $sram_dir/lef/$master.lef
+  lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
+}
+set site_name CoreSite
+set top_module zsm
+
+# build folders, one per stage
+set build_dir build/zsm
+if {[info exists ::env(LAYOUT_BUILD_DIR)]} {
+  set build_dir $::env(LAYOUT_BUILD_DIR)
+}
+
+# floorplan
+set target_utilization 0.62
+set die_aspect 1.3
+set max_die_area_um2 7.0e6
+set expected_macro_area_um2 2.433e6
+set core_margin_x 10.08
+set core_margin_y 11.34
+
+# routing layers and tracks
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set top_tracks {
+  TopMetal1 1.46 2.28
+  TopMetal2 2.0 4.0
+}
+
+# pins
+set pin_layers_hor {Metal3 Metal5}
+set pin_layers_ver {Metal2 Metal4}
+set pin_corner_avoidance 20
+set ant_pin_span 600
+set apb_pin_span 300
+set trace_pin_span 200
+set clock_pin_span 16
+
+# keep-out at the south-east corner of the die
+set keepout_size 250.0
+set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+
+# macros
+set num_channels 4
+set macro_halo 10.0
+set pair_channel 70.0
+set column_channel_west 150.0
+set column_channel_east 120.0
+set east_edge_channel 60.0
+set middle_top_space 150.0
+set east_pair_gap 20.0
+set row_min_width 40.0
+
+# power grid
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 3.0
+# under the shortest row piece less a strap, so that every piece of rail crosses a strap of each net
+set strap_pitch 36.0
+set strap_offset 12.0
+set macro_strap_layer Metal5
+set macro_strap_width 2.0
+set macro_strap_pitch 40.0
+# with VDD first at this offset, a VDD strap crosses both the periphery (VDD!) and the array (VDDARRAY!)
+# pins of every macro in R0 and MX, down to the 64x64 whose array pins are only 19 um tall
+set macro_strap_offset 15.0
+
+# scan
+set scan_cell_map {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_enable_port scan_en
+set scan_chain_count 24
+set scan_chain_max_length 1480
+set scan_chain_clocks {clk_core 23 pclk 1}
+set scan_buffer sg13g2_buf_4
+set scan_buffer_fanout 8
+set sync_first_stage_pattern {(^|\.)stage1_q(\[[0-9]+\])?(\$|_reg|$)}
+set clock_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
+
+# global placement
+set place_density 0.80
+set place_pad_left 1
+set place_pad_right 1
+
+# congestion at placement
+set route_layer_adjustment 0.3
+
+# timing after placement
+set func_case_analysis {scan_en 0 test_mode 0}
