@@ -242,7 +242,7 @@ When requests meet
    * - APB access during rst_core_n
      - PSLVERR = 1 and PRDATA = 0, and a write has no effect.
    * - APB access under way when rst_core_n falls
-     - Completes with PSLVERR = 1 if the core side has not answered it yet. One that the core side answered just before the reset (within about two pclk cycles) completes normally, with its data from before the reset.
+     - Completes with PSLVERR = 1, except that one ending within 3 pclk cycles after the fall may complete normally with its data from before the reset, because the core side answered it before the reset.
    * - APB access in the first cycle after rst_core_n rises
      - Completes with PSLVERR = 1. From 6 pclk cycles after the release, accesses complete normally.
    * - APB access during presetn

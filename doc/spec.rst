@@ -445,8 +445,11 @@ loaded again (see Window), and the banks and frame buffers are written before
 they are read. While the APB side sees the core in reset, every APB access
 completes with PSLVERR = 1 and PRDATA = 0, and a write has no effect. An
 access under way when rst_core_n falls also completes with PSLVERR = 1,
-unless the core side answered it just before the reset, in which case it
-completes normally with the data from before the reset. The
+except that one ending within 3 pclk cycles after the fall may complete
+normally with its data from before the reset, because the core side answered
+it before the reset. When both resets rise together, an access in the first
+pclk cycle after them completes normally, with wait states. A write abandoned
+by presetn leaves its register at either its old or its new value. The
 APB side sees the reset end 2 to 3 pclk cycles after the core's own release,
 so an access that starts in the first pclk cycle after rst_core_n rises still
 completes with PSLVERR = 1, and one that starts 6 pclk cycles later or after
