@@ -495,13 +495,17 @@ Floorplan
 ---------
 
 The floorplan follows the data flow from west to east. The four channels'
-filter chains stand in four bands in the west third, channel 0 at the north,
-with the antenna capture and selector along the west edge. East of them, each
-channel's two frame buffers form a facing pair beside its band, pins towards
-a channel of about 70 um that holds their writer and first flip-flops. The
-scheduler, window, FFT and its three macros take the middle. The average and
-max-hold banks stand east of the FFT, north of the keep-out, as facing pairs,
-with the power stage between them and the FFT. The readout sits at the east
+filter chains stand around and west of their frame buffers, channel 0 at the
+north, with the antenna capture and selector along the west edge. The
+channels hold about three quarters of the flip-flops (about 1.75 mm2 of
+cells), more than the band west of the frame buffers offers, so they spread
+east between the macro columns as their area requires. Each channel's two
+frame buffers form a facing pair, pins towards a channel that holds their
+writer and first flip-flops, in a column about 400 um from the west edge.
+The window, the FFT's three macros and the max-hold banks of channels 0 and
+1 (north) and 2 and 3 (south) stand in a middle column. The average banks
+stand as two facing pairs in the north-east corner, by the readout at the
+east edge, and the power stage fills the space between them and the FFT. The readout sits at the east
 edge at mid-height by the trace pins, and the APB slave, bridge and register
 file at the north edge by the APB pins. The 250 x 250 um keep-out at the
 south-east corner holds nothing of the block on any layer.
