@@ -250,6 +250,8 @@ module zsm_readout
   logic skid_gclk;
   logic out_valid_q;
   logic [64:0] out_q;
+  logic out_last_q;
+  logic [63:0] out_data_q;
   logic skid_valid_q;
   logic [64:0] skid_q;
   logic out_free;
@@ -282,8 +284,19 @@ module zsm_readout
     .gclk(out_gclk)
   );
 
+  assign out_q = {out_last_q, out_data_q};
+
+  // the last flag is a control output, so it leaves reset known
+  always_ff @(posedge out_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_last_q <= 1'b0;
+    end else begin
+      out_last_q <= skid_valid_q ? skid_q[64] : queue_head[64];
+    end
+  end
+
   always_ff @(posedge out_gclk) begin
-    out_q <= skid_valid_q ? skid_q : queue_head;
+    out_data_q <= skid_valid_q ? skid_q[63:0] : queue_head[63:0];
   end
 
   zsm_clock_gate u_skid_gate (
