@@ -1,0 +1,139 @@
+BUILD ?= build/zsm
+.DEFAULT_GOAL := all
+include tools/tools.mk
+-include flow/flow.mk
+-include scripts/checks.mk
+
+SYNTH_DIR := $(BUILD)/synth
+SIM_DIR := $(BUILD)/sim
+EQUIV_DIR := $(BUILD)/equiv
+PLACED_DEF := $(BUILD)/place/zsm.def
+CORE_PERIOD := 7.692
+TEST ?= workload
+
+RTL_FILES := $(shell scripts/design_json.py files)
+BENCH_TOP := $(shell scripts/design_json.py bench.top)
+BENCH_FILES := $(shell scripts/design_json.py bench.files)
+STDCELL_SLOW_LIB := $(firstword $(KIT_SLOW_LIBS))
+SRAM_MODELS := $(KIT_MACROS:%=$(KIT_REF)/sg13g2_sram/verilog/%.v) \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SIM_MODELS := tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS)
+CHECK_FLOORPLAN := $(wildcard scripts/check_floorplan.*)
+
+ifeq ($(PDK_ROOT),)
+$(error PDK_ROOT is not set)
+endif
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME is not set)
+endif
+
+.PHONY: all rtl-lint synth sim bench place early early-synth eqcheck eqcheck-synth \
+	check-floorplan ci ci-design signoff FORCE
+.DELETE_ON_ERROR:
+
+all: synth
+
+FORCE:
+
+# lint
+# Warnings are printed for the RTL alone and stop nothing; the kit's models are
+# read only to link the macros and the clock gate.
+rtl-lint:
+	mkdir -p $(BUILD)/lint
+	printf '`verilator_config\nlint_off -file "$(KIT_REF)/*"\nlint_off -file "tb/models/*"\n' \
+		> $(BUILD)/lint/models.vlt
+	verilator --lint-only -Wall -Wno-fatal -DFUNCTIONAL --top-module zsm \
+		$(BUILD)/lint/models.vlt $(SIM_MODELS) $(RTL_FILES)
+
+# synthesis
+$(SYNTH_DIR)/inputs.sha: FORCE
+	@scripts/stamp.sh $@ $(RTL_FILES) constraints/zsm.sdc tools/synth.tcl tools/tools.mk
+
+# The netlist is replaced only when its content changes, so that the layout
+# stages, which go by its date, rerun only then.
+$(SYNTH_DIR)/run.done: $(SYNTH_DIR)/inputs.sha
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/netlist.v
+	$(SYNTH) $(SYNTH_DIR) constraints/zsm.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	test -s $(SYNTH_DIR)/netlist.v
+	scripts/check_scan_twins.py $(SYNTH_DIR)/netlist.v $(STDCELL_SLOW_LIB)
+	cmp -s $(SYNTH_DIR)/netlist.v $(SYNTH_NETLIST) || cp $(SYNTH_DIR)/netlist.v $(SYNTH_NETLIST)
+	cat $(SYNTH_DIR)/area.txt
+	touch $@
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/run.done
+	@test -s $@ || cp $(SYNTH_DIR)/netlist.v $@
+
+synth: $(SYNTH_NETLIST)
+
+# simulation
+$(SIM_DIR)/inputs.sha: FORCE
+	@scripts/stamp.sh $@ $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS)
+
+# The C++ is compiled without optimisation because the simulator inlines the
+# bench's tasks into one long process, which takes minutes to optimise.
+$(SIM_DIR)/$(BENCH_TOP): $(SIM_DIR)/inputs.sha
+	test -n "$(BENCH_FILES)"
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+		--x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+		-j $(SIM_THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --top-module $(BENCH_TOP) \
+		-Mdir $(SIM_DIR)/obj -o $(CURDIR)/$@ $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+		> $(SIM_DIR)/build.log 2>&1 || { tail -n 20 $(SIM_DIR)/build.log; exit 1; }
+
+sim: $(SIM_DIR)/$(BENCH_TOP)
+	$< +test=$(TEST) +period_ns=$(CORE_PERIOD)
+
+bench: $(SIM_DIR)/$(BENCH_TOP)
+	scripts/run_bench.sh $< $(CORE_PERIOD) $(SIM_DIR)/runs
+
+# layout
+ifeq ($(wildcard flow/flow.mk),)
+place:
+	@echo "flow/flow.mk is missing, so no layout stage is defined" >&2
+	@exit 1
+else
+place: $(PLACED_DEF)
+endif
+
+# constraints before routing
+early: place
+	signoff run signoff/zsm.toml --early $(PLACED_DEF)
+
+early-synth: $(SYNTH_NETLIST)
+	signoff run signoff/zsm.toml --early $(SYNTH_NETLIST) --out build/signoff/zsm.early-synth
+
+# equivalence with the RTL
+$(EQUIV_DIR)/placed.v: place
+	mkdir -p $(@D)
+	DEF_IN=$(PLACED_DEF) NETLIST_OUT=$@ $(OPENROAD) scripts/def_to_verilog.tcl > $(@D)/placed.log 2>&1 \
+		|| { tail -n 20 $(@D)/placed.log; exit 1; }
+
+eqcheck: $(EQUIV_DIR)/placed.v $(SYNTH_NETLIST)
+	$(call equiv_run,$(EQUIV_DIR)/placed,$<,$(SYNTH_DIR)/stages)
+
+eqcheck-synth: $(SYNTH_NETLIST)
+	$(call equiv_run,$(EQUIV_DIR)/synth,$<,$(SYNTH_DIR)/stages)
+
+# floorplan and scan targets
+check-floorplan: place
+ifeq ($(CHECK_FLOORPLAN),)
+	@echo "scripts/check_floorplan is missing" >&2
+	@exit 1
+else ifeq ($(suffix $(CHECK_FLOORPLAN)),.tcl)
+	DEF_IN=$(PLACED_DEF) $(OPENROAD) $(CHECK_FLOORPLAN)
+else
+	$(CHECK_FLOORPLAN) $(PLACED_DEF)
+endif
+
+# continuous integration
+ci: ci-design place early eqcheck check-floorplan
+
+ci-design:
+	signoff run signoff/zsm.toml --only lock,design,bench
+
+# sign-off, on the files that its configuration names
+SIGNOFF_FILES := $(shell python3 -c "import tomllib; print(*tomllib.load(open('signoff/zsm.toml', 'rb'))['files'].values())")
+
+signoff: $(SIGNOFF_FILES)
+	signoff run signoff/zsm.toml
