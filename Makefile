@@ -28,7 +28,7 @@ ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME is not set)
 endif
 
-.PHONY: all rtl-lint synth sim bench place early early-synth eqcheck eqcheck-synth \
+.PHONY: all rtl-lint synth sim bench place route gds views early early-synth eqcheck eqcheck-synth \
 	check-floorplan ci ci-design signoff FORCE
 .DELETE_ON_ERROR:
 
@@ -137,3 +137,8 @@ SIGNOFF_FILES := $(shell python3 -c "import tomllib; print(*tomllib.load(open('s
 
 signoff: $(SIGNOFF_FILES)
 	signoff run signoff/zsm.toml
+
+# routing, GDS and hand-off views
+route: $(FINAL_DEF)
+gds: $(FINAL_GDS)
+views: $(VIEW_FILES)

@@ -33,3 +33,45 @@ place-congestion: $(BUILD)/place/zsm.def flow/congestion.tcl
 	$(LAYOUT_ENV) $(PNR) flow/congestion.tcl > $(BUILD)/place/congestion.log 2>&1 \
 		|| { tail -n 30 $(BUILD)/place/congestion.log; exit 1; }
 	tail -n 15 $(BUILD)/place/congestion.log
+
+# stages after placement; PNR_HOOKS names a Tcl file of the place-and-route tool's own options
+LAYOUT_ENV += PNR_HOOKS=$(PNR_HOOKS)
+
+$(eval $(call layout_stage,resize,$(BUILD)/place/zsm.def $(LAYOUT_SDC) $(PNR_HOOKS)))
+$(eval $(call layout_stage,cts,$(BUILD)/resize/zsm.def $(LAYOUT_SDC) $(PNR_HOOKS)))
+$(eval $(call layout_stage,grt,$(BUILD)/cts/zsm.def $(LAYOUT_SDC) $(PNR_HOOKS)))
+$(eval $(call layout_stage,route,$(BUILD)/grt/zsm.def $(LAYOUT_SDC) $(PNR_HOOKS)))
+$(eval $(call layout_stage,fill,$(BUILD)/route/zsm.def))
+$(eval $(call layout_stage,finish,$(BUILD)/fill/zsm.def $(LAYOUT_SDC)))
+
+FINAL_DEF := $(BUILD)/finish/zsm.def
+FINAL_GDS := $(BUILD)/gds/zsm.gds
+VIEWS_DIR := $(BUILD)/views
+VIEW_FILES := $(VIEWS_DIR)/zsm_slow.lib $(VIEWS_DIR)/zsm_fast.lib $(VIEWS_DIR)/zsm.lef
+VIEW_SDC := constraints/zsm.sdc
+PYTHON_EXE ?= python3
+LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# hand-off views: a session for each corner's parasitics and timing model, then one for the netlists,
+# the constraints and the abstract
+$(VIEWS_DIR)/zsm_%.lib: $(FINAL_DEF) flow/views.tcl $(LAYOUT_COMMON) $(VIEW_SDC)
+	mkdir -p $(@D)
+	$(LAYOUT_ENV) VIEW=$* VIEW_SDC=$(VIEW_SDC) $(PNR) flow/views.tcl > $(@D)/views_$*.log 2>&1 \
+		|| { tail -n 30 $(@D)/views_$*.log; exit 1; }
+	test -s $@
+
+$(VIEWS_DIR)/zsm.lef: $(VIEWS_DIR)/zsm_slow.lib $(VIEWS_DIR)/zsm_fast.lib
+	$(LAYOUT_ENV) VIEW=design VIEW_SDC=$(VIEW_SDC) $(PNR) flow/views.tcl > $(@D)/views_design.log 2>&1 \
+		|| { tail -n 30 $(@D)/views_design.log; exit 1; }
+	test -s $@
+
+# GDS of the final DEF with the kit's layouts of the standard cells and SRAMs
+GDS_LEFS := $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(KIT_MACROS:%=$(KIT_REF)/sg13g2_sram/lef/%.lef)
+GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_MACROS:%=$(KIT_REF)/sg13g2_sram/gds/%.gds)
+
+$(FINAL_GDS): $(FINAL_DEF) scripts/gds_merge.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/gds_merge.py --def $< --map $(LAYOUT_PLATFORM)/sg13g2.map --lef $(GDS_LEFS) \
+		--gds $(GDS_CELLS) --top zsm -o $@ > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
+	test -s $@

@@ -107,3 +107,55 @@ set route_layer_adjustment 0.3
 
 # timing after placement
 set func_case_analysis {scan_en 0 test_mode 0}
+
+# timing corners, the SRAMs' fast views at -55 C
+set fast_libs [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $macro_masters {
+  lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# timing repair after placement, within 5% of the clk_core period before the tree
+set resize_setup_margin 0.1
+set placed_slack_limit -0.385
+
+# clock trees
+set clock_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_leaf_fanout 8
+set clock_max_skew 0.2
+set macro_clock_pins {A_CLK B_CLK}
+set macro_capture_register rd_data_q
+set macro_clock_lead {0.3 0.5}
+set macro_clock_buffer sg13g2_buf_8
+# first guesses of the buffer's delay and of the wire delay per micron from the tap, at the slow corner
+set macro_buffer_delay 0.1
+set macro_wire_delay 0.0003
+set spare_leaf_modules {u_power u_regs}
+set spare_leaf_slots 3
+set spare_leaf_name clk_core_spare_leaf
+# setup repair after the tree and at global route aims past the extracted wires, which read 0.35 ns worse
+set setup_margin 0.3
+set hold_margin 0.03
+# replaces the SDC's 0.05 ns hold uncertainty at the SRAM clock pins during hold repair, so that their inputs
+# keep 0.1 ns of hold margin
+set macro_hold_uncertainty 0.12
+
+# global route
+set grt_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 30
+# percent of the slew and capacitance limits kept in hand for the extracted wires
+set grt_slew_margin 20
+set grt_cap_margin 20
+
+# detailed route; taps for a macro whose routed lead is outside the window lie this close to its buffer
+set route_end_iteration 64
+set macro_retap_radius 400.0
+
+# fill, plain filler cells only: the decap cells break rule M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# extraction, with the capacitance spread that sign-off gives the kit's nominal rules
+set extraction_rules $platform_dir/rcx_patterns.rules
+set corner_capacitance {slow 1.12 fast 0.88}

@@ -1,0 +1,388 @@
+source [file join [file dirname [info script]] common.tcl]
+
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_stage resize
+read_sdc $::env(FLOW_SDC)
+set ::env(MIN_ROUTING_LAYER) $min_signal_layer
+set ::env(MAX_ROUTING_LAYER) $max_signal_layer
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set clock_tree_options {}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dir [stage_dir cts]
+
+proc center {object} {
+  set box [$object getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc late_arrival {iterm} {
+  return [get_property [get_pins [$iterm getName]] arrival_max_rise]
+}
+
+# macro clock pins
+# They leave the tree while it is built and join it afterwards at an earlier point, ahead of their
+# capture flip-flops, because the tree builder would balance them with the registers.
+set macro_clocks {}
+set macro_roots {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin $macro_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]] != 1} {
+      error "[plain_name $inst]/$pin is not on a clock port's net"
+    }
+    dict lappend macro_clocks $inst $iterm
+    dict set macro_roots $inst [[lindex [$net getBTerms] 0] getName]
+    $iterm disconnect
+  }
+}
+puts "cts: [dict size $macro_clocks] macros taken off the tree"
+
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_leaf_fanout {*}$clock_tree_options
+estimate_parasitics -placement
+
+# the ungated part of a tree: nets that the port reaches through tree buffers alone
+proc tree_nets {port} {
+  set queue [list [port_net $port]]
+  set found {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$inst getMaster] getName] in $::clock_buffers} {
+        lappend queue [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc is_leaf {net} {
+  foreach iterm [loads $net] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] in $::clock_buffers || [$master getName] in $::clock_cells || [$master isBlock]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# clock gates drive subtrees of their own
+set gates 0
+set gate_loads 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $clock_cells} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  incr gates
+  set gate_loads [expr {max($gate_loads, [llength [loads $net]])}]
+}
+puts "cts: $gates clock gates, at most $gate_loads loads on a gate's output"
+
+# spare leaf
+# An ungated leaf of clk_core with free slots, between the power stage and the register block, is
+# renamed and kept for the flip-flops of a later change.
+set sum_x 0.0
+set sum_y 0.0
+foreach module $spare_leaf_modules {
+  set count 0
+  set x 0.0
+  set y 0.0
+  foreach inst [$block getInsts] {
+    if {[string first $module. [plain_name $inst]] == 0 && ![[$inst getMaster] isBlock]} {
+      lassign [center $inst] cx cy
+      set x [expr {$x + $cx}]
+      set y [expr {$y + $cy}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no cells in $module"
+  }
+  set sum_x [expr {$sum_x + $x / $count}]
+  set sum_y [expr {$sum_y + $y / $count}]
+}
+set spare_target [list [expr {$sum_x / [llength $spare_leaf_modules]}] [expr {$sum_y / [llength $spare_leaf_modules]}]]
+set core_tree [tree_nets clk_core]
+set spare {}
+foreach net $core_tree {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![is_leaf $net] || [llength [loads $net]] > $clock_leaf_fanout - $spare_leaf_slots} {
+    continue
+  }
+  set gap [distance [center [$driver getInst]] $spare_target]
+  if {$spare eq "" || $gap < [lindex $spare 0]} {
+    set spare [list $gap $driver]
+  }
+}
+if {$spare eq ""} {
+  error "no leaf of clk_core with $spare_leaf_slots free slots"
+}
+set spare_buffer [[lindex $spare 1] getInst]
+set spare_net [[lindex $spare 1] getNet]
+puts [format "cts: spare leaf %s (%s) renamed %s, at %.1f %.1f um, %d of %d sinks, %.0f um from %.1f %.1f" \
+  [$spare_buffer getName] [[$spare_buffer getMaster] getName] $spare_leaf_name {*}[center $spare_buffer] \
+  [llength [loads $spare_net]] $clock_leaf_fanout [lindex $spare 0] {*}$spare_target]
+$spare_buffer rename $spare_leaf_name
+$spare_buffer setDoNotTouch 1
+
+# capture flip-flops of each macro, by the register name inside its wrapper, and the tree nets above them
+set captures {}
+set capture_trunks {}
+foreach inst [$block getInsts] {
+  if {[regexp "^(.*)\\.$macro_capture_register\\\[\[0-9\]+\\\]" [plain_name $inst] -> wrapper]} {
+    set iterm [$inst findITerm CLK]
+    dict lappend captures $wrapper $iterm
+    set net [$iterm getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL" && [[[$driver getInst] getMaster] getName] in $clock_buffers} {
+      dict set capture_trunks $wrapper $net 1
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+}
+
+proc capture_arrival {inst} {
+  set wrapper [regsub {\.[^.]+$} [plain_name $inst] {}]
+  if {![dict exists $::captures $wrapper]} {
+    error "no $::macro_capture_register flip-flops beside [plain_name $inst]"
+  }
+  set pins [dict get $::captures $wrapper]
+  set sum 0.0
+  foreach iterm $pins {
+    set sum [expr {$sum + [late_arrival $iterm]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# taps: ungated tree nets of the macro's clock, the spare leaf left out
+set tap_nets {}
+foreach port [lsort -unique [dict values $macro_roots]] {
+  foreach net [tree_nets $port] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && $net ne $spare_net} {
+      dict set tap_nets $port $net [center [$driver getInst]]
+    }
+  }
+}
+
+# A tap's macro arrival is foretold as its own arrival plus the buffer and a wire delay per micron,
+# which each round measures again for every macro, since a long way to the tap costs more than the buffer.
+# Nets above the capture flip-flops come first: the lead then rests on a few cells of their own branch.
+set lead_aim [expr {([lindex $macro_clock_lead 0] + [lindex $macro_clock_lead 1]) / 2}]
+
+proc choose_tap {inst rate} {
+  set capture [capture_arrival $inst]
+  set trunks [dict get $::capture_trunks [regsub {\.[^.]+$} [plain_name $inst] {}]]
+  set place [center [lindex [dict get $::macro_clocks $inst] 0]]
+  lassign $::macro_clock_lead low high
+  set best {}
+  dict for {net location} [dict get $::tap_nets [dict get $::macro_roots $inst]] {
+    if {[llength [loads $net]] >= $::clock_leaf_fanout} {
+      continue
+    }
+    set gap [distance $location $place]
+    set lead [expr {$capture - [late_arrival [$net getFirstOutput]] - $::macro_buffer_delay - $rate * $gap}]
+    set cost [expr {abs($lead - $::lead_aim) * 2000.0 + $gap}]
+    if {![dict exists $trunks $net]} {
+      set cost [expr {$cost + 1000.0}]
+    }
+    if {$lead < $low + 0.05 || $lead > $high - 0.05} {
+      set cost [expr {$cost + 1e6}]
+    }
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net]
+    }
+  }
+  if {$best eq ""} {
+    error "no tree net with a free slot for [plain_name $inst]"
+  }
+  return [lindex $best 1]
+}
+
+proc macro_lead {inst} {
+  return [expr {[capture_arrival $inst] - [late_arrival [lindex [dict get $::macro_clocks $inst] 0]]}]
+}
+
+proc connect_tap {inst net} {
+  set buffer [dict get $::macro_buffers $inst]
+  set input [$buffer findITerm A]
+  $buffer setDoNotTouch 0
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  $buffer setDoNotTouch 1
+}
+
+# each macro gets a buffer of its own by its clock pins
+set index 0
+set macro_buffers {}
+dict for {inst iterms} $macro_clocks {
+  set place [center [lindex $iterms 0]]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] clkbuf_macro_$index]
+  $buffer setLocation [dbu [lindex $place 0]] [dbu [lindex $place 1]]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm X] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  dict set macro_buffers $inst $buffer
+  connect_tap $inst [choose_tap $inst $macro_wire_delay]
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+
+# taps whose lead is outside the inner band are chosen again with the wire delay measured, a few rounds at most
+proc tune_macro_taps {} {
+  lassign $::macro_clock_lead low high
+  for {set round 1} {$round <= 4} {incr round} {
+    set moved 0
+    dict for {inst buffer} $::macro_buffers {
+      set lead [macro_lead $inst]
+      if {$lead >= $low + 0.05 && $lead <= $high - 0.05} {
+        continue
+      }
+      set tap [[$buffer findITerm A] getNet]
+      set delay [expr {[late_arrival [lindex [dict get $::macro_clocks $inst] 0]] - [late_arrival [$tap getFirstOutput]]}]
+      set gap [distance [dict get $::tap_nets [dict get $::macro_roots $inst] $tap] \
+        [center [lindex [dict get $::macro_clocks $inst] 0]]]
+      set rate [expr {max(0.0, $delay - $::macro_buffer_delay) / max($gap, 10.0)}]
+      set next [choose_tap $inst $rate]
+      if {$next ne $tap} {
+        connect_tap $inst $next
+        incr moved
+      }
+    }
+    puts "cts: macro tap round $round moved $moved"
+    if {$moved == 0} {
+      return
+    }
+    estimate_parasitics -placement
+  }
+}
+
+tune_macro_taps
+
+# port budgets follow the tree
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+proc count_cells {} {
+  return [llength [[ord::get_db_block] getInsts]]
+}
+
+repair_timing -setup -setup_margin $setup_margin
+tune_macro_taps
+set macro_clock_names {}
+dict for {inst iterms} $macro_clocks {
+  foreach iterm $iterms {
+    lappend macro_clock_names [$iterm getName]
+  }
+}
+set before_hold [count_cells]
+set_clock_uncertainty -hold $macro_hold_uncertainty [get_pins $macro_clock_names]
+repair_timing -hold -hold_margin $hold_margin
+unset_clock_uncertainty -hold [get_pins $macro_clock_names]
+set hold_cells [expr {[count_cells] - $before_hold}]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_stage cts
+
+# reports in the functional mode
+foreach {port value} $func_case_analysis {
+  set_case_analysis $value [get_ports $port]
+}
+estimate_parasitics -placement
+
+set file [open $dir/macro_clocks.rpt w]
+puts $file [format "%-48s %-16s %-22s %8s %8s" macro buffer tap capture lead]
+dict for {inst buffer} $macro_buffers {
+  set tap [[$buffer findITerm A] getNet]
+  puts $file [format "%-48s %-16s %-22s %8.3f %8.3f" [plain_name $inst] [$buffer getName] [$tap getName] \
+    [capture_arrival $inst] [macro_lead $inst]]
+}
+close $file
+set leads [lmap inst [dict keys $macro_buffers] {macro_lead $inst}]
+puts [format "cts: macro clock lead %.3f to %.3f ns at the slow corner" \
+  [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+if {[tcl::mathfunc::min {*}$leads] < [lindex $macro_clock_lead 0] || [tcl::mathfunc::max {*}$leads] > [lindex $macro_clock_lead 1]} {
+  error "cts: a macro clock lead is outside $macro_clock_lead ns, see $dir/macro_clocks.rpt"
+}
+puts "cts: $hold_cells hold cells"
+
+# register clock arrivals, slow late and fast early, macros and clock gates left out
+foreach clock {clk_core pclk} {
+  set late {}
+  set early {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set master [get_property [get_property $pin instance] ref_name]
+    if {$master in $clock_cells || [string match RM_* $master]} {
+      continue
+    }
+    lappend late [get_property $pin arrival_max_rise]
+    lappend early [get_property $pin arrival_min_rise]
+  }
+  puts [format "cts: %s %d registers, slow %.3f to %.3f ns, fast %.3f to %.3f ns" $clock [llength $late] \
+    [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
+}
+
+report_cts -out_file $dir/cts.rpt
+set report $dir/timing.rpt
+foreach corner {slow fast} {
+  puts [format "cts: %s setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $corner \
+    [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+    [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+}
+report_clock_skew -scenes slow > $report
+report_clock_skew -scenes fast >> $report
+report_clock_latency -scenes slow >> $report
+report_clock_latency -scenes fast >> $report
+report_checks -path_delay max -group_path_count 10 -format end >> $report
+report_checks -path_delay min -group_path_count 10 -format end >> $report
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $report
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $report
+report_clock_skew -scenes slow
+report_clock_latency -scenes slow
+report_design_area
