@@ -93,6 +93,19 @@ def case_decim():
     return params_words(1, antennas, channels), expected
 
 
+def case_decim_max():
+    # D = 128 on every channel, where the top bits of the combs reach the output
+    steps = [0x0369D036, 0xFC962FCA, 0x2468ACE1, 0xDB975320]
+    bins = [-160.6, -20.2, 77.7, 133.4]
+    antennas = [antenna(steps[0], 32767, 0x1F123BB5, 1),
+                antenna(steps[1], 30000, 0x2F693D15, 2),
+                antenna(steps[2], 32767, 0x3C6EF35F, 2),
+                antenna(steps[3], 28000, 0x47B1D0A9, 1)]
+    channels = {c: channel(c, 4, 1, 0, [offset_for(steps[c], bins[c], 128)])
+                for c in range(4)}
+    return params_words(1, antennas, channels), {c: [bins[c]] for c in range(4)}
+
+
 def case_retune():
     step = 0x3C6EF372
     bins0 = [150.3, 50.6, -49.8, -149.2]
@@ -112,13 +125,18 @@ def case_retune():
 
 
 def case_overrange():
-    steps = [0, 0, 0x55555555, 0xAAAAAAAB]
-    antennas = [None, None,
-                antenna(steps[2], 32767, 0x3779B97F, 3, (16000, 2, 3000)),
-                antenna(steps[3], 12000, 0x4B1D4B1D, 2, (25000, 3, 0))]
-    channels = {0: channel(2, 0, 4, 0, [offset_for(steps[2], -30.4, 8)]),
-                1: channel(3, 1, 4, 0, [offset_for(steps[3], 88.9, 16)])}
-    return params_words(3, antennas, channels), {0: [-30.4], 1: [88.9]}
+    # every channel has an unmarked segment and a marked last one
+    steps = [0x1999999A, 0xE6666666, 0x55555555, 0xAAAAAAAB]
+    antennas = [antenna(steps[0], 30000, 0x2545F491, 3, (9000, 1, 12000)),
+                antenna(steps[1], 32767, 0x0D15EA5E, 2, (43000, 4, 1500)),
+                antenna(steps[2], 32767, 0x3779B97F, 3, (20000, 2, 3000)),
+                antenna(steps[3], 12000, 0x4B1D4B1D, 2, (45000, 3, 5000))]
+    bins = [-30.4, 88.9, 140.6, -121.3]
+    channels = {0: channel(2, 0, 4, 0, [offset_for(steps[2], bins[0], 8)]),
+                1: channel(3, 1, 4, 0, [offset_for(steps[3], bins[1], 16)]),
+                2: channel(0, 0, 4, 0, [offset_for(steps[0], bins[2], 8)]),
+                3: channel(1, 1, 4, 0, [offset_for(steps[1], bins[3], 16)])}
+    return params_words(3, antennas, channels), {c: [bins[c]] for c in range(4)}
 
 
 def sweep_case(nseg, frames, ch, ant, step, amp, seed, nshift, first, spacing):
@@ -141,14 +159,16 @@ def case_stall4():
 def case_basic():
     step = 0x0CCCCCCD
     bins = [42.5, -17.25]
-    antennas = [antenna(step, 12000, 0x00C0FFEE, 3), None, None, None]
-    channels = {0: channel(0, 0, 1, 0, [offset_for(step, b, 8) for b in bins])}
-    return params_words(4, antennas, channels), {0: [bins[j % 2] for j in range(4)]}
+    # channel 3, so that the runs on this case cover a channel the others leave out
+    antennas = [None, antenna(step, 12000, 0x00C0FFEE, 3), None, None]
+    channels = {3: channel(1, 0, 1, 0, [offset_for(step, b, 8) for b in bins])}
+    return params_words(4, antennas, channels), {3: [bins[j % 2] for j in range(4)]}
 
 
 CASES = {
     "workload": case_workload,
     "decim": case_decim,
+    "decim_max": case_decim_max,
     "retune": case_retune,
     "overrange": case_overrange,
     "stall": case_stall,

@@ -427,14 +427,14 @@ module zsm_tb;
   endfunction
 
   // registers once every segment is in
-  task automatic check_channels_idle(input bit drops);
+  task automatic check_channels_idle(input bit drops, input bit last_segment = 1'b0);
     logic [31:0] data;
     bit marked;
     stage = "final register checks";
     expect_reg(ADDR_STATUS, 32'(mask), "STATUS (enabled, no readout pending)");
     for (int c = 0; c < CHANNELS; c++) begin
       if (!enabled(c)) continue;
-      marked = u_trace.overrange_seen(c);
+      marked = last_segment ? u_trace.segment_marked(c, nseg - 1) : u_trace.overrange_seen(c);
       read_reg(channel_reg(c, OFFSET_CH_STATUS), data);
       if (data[0] !== 1'b1 || data[31:4] !== '0)
         fail($sformatf("CH_STATUS of channel %0d reads %08h", c, data));
@@ -558,11 +558,96 @@ module zsm_tb;
     check_channels_idle(1'b0);
   endtask
 
+  task automatic disable_channels();
+    for (int c = 0; c < CHANNELS; c++)
+      if (enabled(c)) write_reg(channel_reg(c, OFFSET_CTRL), ctrl[c] & ~32'h1);
+    // frames of the old run finish within 2,000 cycles
+    core_ticks(3000);
+    expect_reg(ADDR_STATUS, 0, "STATUS after disabling every channel");
+  endtask
+
+  // every channel at D = 128 in the second pass
+  task automatic test_decim();
+    string names [2];
+    names = '{"decim", "decim_max"};
+    foreach (names[i]) begin
+      if (i > 0) disable_channels();
+      run_case(names[i], 1'b0, 80);
+    end
+  endtask
+
+  // writes with ones in bits 3:1 to every other register of the channel
+  task automatic check_sticky_kept(input int c);
+    logic [31:0] expected_status;
+    logic [31:0] data;
+    logic [11:0] others [9];
+    logic [31:0] values [9];
+
+    read_reg(channel_reg(c, OFFSET_CH_STATUS), expected_status);
+    if (expected_status[3:1] == 3'b000) begin
+      fail($sformatf("channel %0d has no sticky bit set to keep", c));
+      return;
+    end
+
+    // the settings are ignored while enabled, and TABLE[31] is outside every sweep
+    others = '{channel_reg(c, OFFSET_CTRL), channel_reg(c, OFFSET_FRAMES), channel_reg(c, OFFSET_SETTLE),
+               channel_reg(c, OFFSET_OFFSETS), channel_reg(c, OFFSET_DROPPED), channel_reg(c, OFFSET_LOST),
+               channel_reg(c, 8'h1C), channel_reg(c, 8'h40), table_reg(c, 31)};
+    foreach (values[i]) values[i] = 32'hFFFF_FFFE;
+    values[0] = ctrl[c] | 32'hE;
+    foreach (others[i]) begin
+      write_reg(others[i], values[i]);
+      read_reg(channel_reg(c, OFFSET_CH_STATUS), data);
+      if (data !== expected_status) begin
+        fail($sformatf("CH_STATUS of channel %0d reads %08h after a write to 0x%03h, %08h before",
+                       c, data, others[i], expected_status));
+        break;
+      end
+    end
+  endtask
+
   task automatic test_overrange();
     logic [31:0] data;
-    run_case("overrange", 1'b0, 100);
+    int checked [CHANNELS];
+    longint deadline;
+    bit marked;
+
+    load_case("overrange", 1'b0);
+    configure();
+    u_trace.ready_pct = 100;
+    start_streams(1'b0);
+
+    // The next segment's frames wait for this readout's last beat and reach
+    // the power stage over 500 cycles later, so the bit read here belongs to
+    // this segment alone.
+    stage = "overrange bit after each segment";
+    for (int c = 0; c < CHANNELS; c++) checked[c] = 0;
+    deadline = cycle() + stream_cycles(1'b0);
+    while (!u_trace.done()) begin
+      if (cycle() > deadline) begin
+        fail($sformatf("watchdog: segments missing;%s", u_trace.progress()));
+        finish_run();
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (!enabled(c) || checked[c] >= nseg - 1 || u_trace.records[c] < (checked[c] + 1) * BINS) continue;
+        marked = u_trace.segment_marked(c, checked[c]);
+        read_reg(channel_reg(c, OFFSET_CH_STATUS), data);
+        if (data[1] !== marked)
+          fail($sformatf("CH_STATUS of channel %0d reads %08h after segment %0d, which has %s marked frame",
+                         c, data, checked[c], choose(marked, "a", "no")));
+        if (data[1]) write_reg(channel_reg(c, OFFSET_CH_STATUS), 32'h0000_0002);
+        checked[c]++;
+      end
+      @(posedge clk_core);
+    end
+    #1;
+    stop_streams();
+    check_channels_idle(1'b0, 1'b1);
+
+    stage = "sticky bits against other writes";
     for (int c = 0; c < CHANNELS; c++) begin
       if (!enabled(c)) continue;
+      check_sticky_kept(c);
       write_reg(channel_reg(c, OFFSET_CH_STATUS), 32'h0000_0003);
       read_reg(channel_reg(c, OFFSET_CH_STATUS), data);
       if (data !== 32'h0000_0001)
@@ -580,14 +665,15 @@ module zsm_tb;
     read_reg(channel_reg(c, OFFSET_LOST), lost);
     note($sformatf("channel %0d: %0d segments skipped, %0d frames missing; DROPPED %0d, LOST %0d, CH_STATUS %08h",
                    c, u_trace.skipped[c], u_trace.missing_frames[c], dropped, lost, status));
-    if (lost < u_trace.skipped[c])
+    if (lost != u_trace.skipped[c])
       fail($sformatf("LOST of channel %0d is %0d, but %0d segments never arrived", c, lost, u_trace.skipped[c]));
-    if (dropped < u_trace.missing_frames[c])
+    if (dropped != u_trace.missing_frames[c])
       fail($sformatf("DROPPED of channel %0d is %0d, but %0d frames are missing from the records",
                      c, dropped, u_trace.missing_frames[c]));
     if (status[2] !== (dropped != 0) || status[3] !== (lost != 0))
       fail($sformatf("CH_STATUS of channel %0d reads %08h with DROPPED %0d and LOST %0d", c, status, dropped, lost));
     if (clear_bits) begin
+      check_sticky_kept(c);
       write_reg(channel_reg(c, OFFSET_CH_STATUS), 32'h0000_000f);
       read_reg(channel_reg(c, OFFSET_CH_STATUS), data);
       if (data !== 32'h0000_0001)
@@ -698,10 +784,12 @@ module zsm_tb;
 
   task automatic test_restart();
     logic [31:0] data;
+    longint release_sample;
     int c;
     int a;
 
-    load_case("basic", 1'b0);
+    load_case("basic", 1'b1);
+    u_trace.drops_allowed = 1'b0;
     configure();
     u_trace.ready_pct = 100;
     start_streams(1'b0);
@@ -716,31 +804,46 @@ module zsm_tb;
     if (data !== (32'(1) << c | 32'(1) << (8 + c)))
       fail($sformatf("STATUS reads %08h with channel %0d enabled and its readout pending", data, c));
 
-    // disable: the pending readout completes, the waiting frame is discarded
+    // disable: the pending readout stays, the waiting frame is discarded
     stage = "disable with a readout pending";
     write_reg(channel_reg(c, OFFSET_CTRL), ctrl[c] & ~32'h1);
     stop_streams();
     expect_reg(ADDR_STATUS, 32'(1) << (8 + c), "STATUS after disable with the readout pending");
-    u_trace.stall = 1'b0;
-    wait_records(c, 2 * BINS, 4 * BINS, "the rest of segment 1 after disable");
-    core_ticks(3000);
-    if (u_trace.records[c] != 2 * BINS)
-      fail($sformatf("channel %0d sent %0d records after disable, expected its pending readout alone",
-                     c, u_trace.records[c] - 2 * BINS));
-    expect_reg(ADDR_STATUS, 0, "STATUS once the readout after disable is done");
     expect_reg(channel_reg(c, OFFSET_CH_STATUS), 0, "CH_STATUS after disable");
 
-    // enable again: a new run from segment 0 and sample 0
-    stage = "second run after enable";
-    u_trace.restart();
+    // Enable again with the old readout still held. The new run's segments 0
+    // and 1 wait behind it and are lost; segment 1 has the sequence number of
+    // the old run's last segment, which must not pass for an open segment.
+    stage = "enable behind the pending readout";
     write_reg(channel_reg(c, OFFSET_CTRL), ctrl[c]);
+    expect_reg(ADDR_STATUS, 32'(1) << c | 32'(1) << (8 + c), "STATUS after enable with the old readout pending");
     expect_reg(channel_reg(c, OFFSET_DROPPED), 0, "DROPPED after enable");
     expect_reg(channel_reg(c, OFFSET_LOST), 0, "LOST after enable");
     core_ticks(20);
     start_streams(1'b0);
+    release_sample = seg_samples[c] + 960 * decim[c] + 1000;
+    wait_samples(a, release_sample, 2 * release_sample, "the expiry of the new run's segment 1");
+    u_trace.stall = 1'b0;
+    wait_records(c, 2 * BINS, 4 * BINS, "the rest of segment 1 after disable");
+    if (u_trace.block_count != 0)
+      fail($sformatf("segment 1 of the old run ended out of step, %0d records into a segment", u_trace.block_count));
+    u_trace.restart();
+    u_trace.drops_allowed = 1'b1;
+
+    stage = "second run after enable";
     wait_segments(stream_cycles(1'b0));
     stop_streams();
-    check_channels_idle(1'b0);
+    for (int j = 0; j < nseg; j++) begin
+      if (j < 2 && u_trace.arrival_cycle[c][j] >= 0)
+        fail($sformatf("segment %0d of the second run arrived, though it waited behind the old readout", j));
+      if (j >= 2 && u_trace.arrival_frames[c][j] != frames[c])
+        fail($sformatf("segment %0d of the second run summed %0d of %0d frames", j,
+                       u_trace.arrival_frames[c][j], frames[c]));
+    end
+    expect_reg(ADDR_STATUS, 32'(mask), "STATUS (enabled, no readout pending)");
+    expect_reg(channel_reg(c, OFFSET_DROPPED), 2, "DROPPED after the second run");
+    expect_reg(channel_reg(c, OFFSET_LOST), 2, "LOST after the second run");
+    expect_reg(channel_reg(c, OFFSET_CH_STATUS), 32'hD, "CH_STATUS after the second run");
   endtask
 
   // register map
@@ -1244,7 +1347,8 @@ module zsm_tb;
 
     case (test)
       "workload": watchdog_ns = 2.0e6;
-      "decim", "overrange", "stall", "stall4": watchdog_ns = 1.5e6;
+      "decim": watchdog_ns = 3.0e6;
+      "overrange", "stall", "stall4": watchdog_ns = 1.5e6;
       default: watchdog_ns = 1.0e6;
     endcase
 
@@ -1281,7 +1385,7 @@ module zsm_tb;
 
     case (test)
       "workload": test_workload();
-      "decim": run_case("decim", 1'b0, 80);
+      "decim": test_decim();
       "retune": test_retune();
       "overrange": test_overrange();
       "stall": test_stall();

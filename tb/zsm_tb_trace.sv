@@ -145,6 +145,10 @@ module zsm_tb_trace (
     frm_mem[c * FRM_WORDS + index][0] = ~frm_mem[c * FRM_WORDS + index][0];
   endfunction
 
+  function automatic bit segment_marked(input int c, input int j);
+    return ovr_mem[c * SEG_MAX + j] != 0;
+  endfunction
+
   function automatic bit overrange_seen(input int c);
     for (int j = 0; j < nseg; j++)
       if (ovr_mem[c * SEG_MAX + j] != 0) return 1'b1;
