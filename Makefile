@@ -28,7 +28,7 @@ ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME is not set)
 endif
 
-.PHONY: all rtl-lint synth sim bench place route gds views early early-synth eqcheck eqcheck-synth \
+.PHONY: all rtl-lint synth sim bench place route gds views early early-synth eqcheck eqcheck-synth eqcheck-placed check-route-slack \
 	check-floorplan ci ci-design signoff FORCE
 .DELETE_ON_ERROR:
 
@@ -103,14 +103,26 @@ early: place
 early-synth: $(SYNTH_NETLIST)
 	signoff run signoff/zsm.toml --early $(SYNTH_NETLIST) --out build/signoff/zsm.early-synth
 
-# equivalence with the RTL
+# equivalence with the RTL, on the last netlist of the flow
 $(EQUIV_DIR)/placed.v: place
 	mkdir -p $(@D)
 	DEF_IN=$(PLACED_DEF) NETLIST_OUT=$@ $(OPENROAD) scripts/def_to_verilog.tcl > $(@D)/placed.log 2>&1 \
 		|| { tail -n 20 $(@D)/placed.log; exit 1; }
 
-eqcheck: $(EQUIV_DIR)/placed.v $(SYNTH_NETLIST)
+$(EQUIV_DIR)/routed.v: $(FINAL_DEF)
+	mkdir -p $(@D)
+	DEF_IN=$(FINAL_DEF) NETLIST_OUT=$@ $(OPENROAD) scripts/def_to_verilog.tcl > $(@D)/routed.log 2>&1 \
+		|| { tail -n 20 $(@D)/routed.log; exit 1; }
+
+eqcheck: $(EQUIV_DIR)/routed.v $(SYNTH_NETLIST)
+	$(call equiv_run,$(EQUIV_DIR)/routed,$<,$(SYNTH_DIR)/stages)
+
+eqcheck-placed: $(EQUIV_DIR)/placed.v $(SYNTH_NETLIST)
 	$(call equiv_run,$(EQUIV_DIR)/placed,$<,$(SYNTH_DIR)/stages)
+
+# routed slack, unless the pending list carries the miss
+check-route-slack: $(FINAL_DEF)
+	scripts/check_route_slack.py $(BUILD)/finish/finish.log signoff/pending
 
 eqcheck-synth: $(SYNTH_NETLIST)
 	$(call equiv_run,$(EQUIV_DIR)/synth,$<,$(SYNTH_DIR)/stages)
@@ -127,10 +139,10 @@ else
 endif
 
 # continuous integration
-ci: ci-design place early eqcheck check-floorplan
+ci: ci-design place early route check-route-slack eqcheck check-floorplan
 
 ci-design:
-	signoff run signoff/zsm.toml --only lock,design,bench
+	signoff run signoff/zsm.toml --only lock,design,bench,coverage,mutants
 
 # sign-off, on the files that its configuration names
 SIGNOFF_FILES := $(shell python3 -c "import tomllib; print(*tomllib.load(open('signoff/zsm.toml', 'rb'))['files'].values())")

@@ -301,6 +301,77 @@ proc tune_macro_taps {} {
 
 tune_macro_taps
 
+# a lead still too long with the weakest buffer gets one more buffer ahead of it
+proc add_macro_delay {inst buffer} {
+  set block [ord::get_db_block]
+  set name [$buffer getName]_delay[incr ::macro_delay_count]
+  set input [$buffer findITerm A]
+  set tap [$input getNet]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] $name]
+  $delay setLocation {*}[$buffer getLocation]
+  $delay setPlacementStatus PLACED
+  $buffer setDoNotTouch 0
+  $input disconnect
+  $input connect $net
+  $buffer setDoNotTouch 1
+  [$delay findITerm A] connect $tap
+  [$delay findITerm X] connect $net
+  $delay setDoNotTouch 1
+  puts "cts: [plain_name $inst] gets $name ahead of its buffer"
+}
+set macro_delay_count 0
+
+# a lead that the taps leave outside the window is trimmed by the strength of the macro's own buffer
+proc size_macro_buffers {} {
+  lassign $::macro_clock_lead low high
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  for {set round 1} {$round <= 6} {incr round} {
+    set resized 0
+    dict for {inst buffer} $::macro_buffers {
+      set lead [macro_lead $inst]
+      set index [lsearch -exact $sizes [[$buffer getMaster] getName]]
+      if {$lead > $high - 0.03 && $index == 0} {
+        add_macro_delay $inst $buffer
+        incr resized
+        continue
+      } elseif {$lead > $high - 0.03 && $index > 0} {
+        incr index -1
+      } elseif {$lead < $low + 0.03 && $index < [llength $sizes] - 1} {
+        incr index
+      } else {
+        continue
+      }
+      $buffer setDoNotTouch 0
+      $buffer swapMaster [[ord::get_db] findMaster [lindex $sizes $index]]
+      $buffer setDoNotTouch 1
+      puts "cts: [plain_name $inst] lead [format %.3f $lead] ns, buffer [lindex $sizes $index]"
+      incr resized
+    }
+    puts "cts: macro buffer round $round resized $resized"
+    if {$resized == 0} {
+      return
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
+# the lead is judged in the functional mode, where scan_en closes the gates' test path
+proc tune_macro_taps_func {{move_taps 1}} {
+  foreach {port value} $::func_case_analysis {
+    set_case_analysis $value [get_ports $port]
+  }
+  if {$move_taps} {
+    tune_macro_taps
+  }
+  size_macro_buffers
+  foreach {port value} $::func_case_analysis {
+    unset_case_analysis [get_ports $port]
+  }
+}
+
 # port budgets follow the tree
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -312,7 +383,7 @@ proc count_cells {} {
 }
 
 repair_timing -setup -setup_margin $setup_margin
-tune_macro_taps
+tune_macro_taps_func
 set macro_clock_names {}
 dict for {inst iterms} $macro_clocks {
   foreach iterm $iterms {
@@ -327,6 +398,9 @@ set hold_cells [expr {[count_cells] - $before_hold}]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+estimate_parasitics -placement
+# after hold repair only the buffers are resized, since a new tap would undo the repair's balance
+tune_macro_taps_func 0
 
 write_stage cts
 

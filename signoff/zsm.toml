@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/zsm/synth/zsm.v"
-def = "build/zsm/place/zsm.def"
+def = "build/zsm/finish/zsm.def"
+gds = "build/zsm/gds/zsm.gds"
 
 [[mode]]
 name = "func"
