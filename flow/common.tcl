@@ -97,3 +97,155 @@ proc east_column_bottom {core_y core_height} {
                       + [snap_up $::east_pair_gap 0 [row_height]]}]
   return [snap_down [expr {$core_y + $core_height - $height}] $core_y [row_height]]
 }
+
+# routed parasitics, one extraction with the capacitance scaled per corner
+proc read_extracted {dir corners} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  set spef $dir/extracted.spef
+  write_spef $spef
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  file delete $spef
+  foreach corner $corners {
+    set scaled $dir/${::top_module}_$corner.spef
+    set file [open $scaled w]
+    puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $::corner_capacitance $corner] PF"]
+    close $file
+    read_spef -corner $corner $scaled
+  }
+}
+
+# clock pins of each macro's capture flip-flops, by wrapper
+proc macro_captures {} {
+  set captures {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^(.*)\\.$::macro_capture_register\\\[\[0-9\]+\\\]" [plain_name $inst] -> wrapper]} {
+      dict lappend captures $wrapper [get_pins [[$inst findITerm CLK] getName]]
+    }
+  }
+  return $captures
+}
+
+proc macro_insts {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# late arrival of the capture flip-flops less that of the macro's clock, at the slow corner
+proc macro_lead {inst captures} {
+  set pins [dict get $captures [regsub {\.[^.]+$} [plain_name $inst] {}]]
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  set clock [get_pins [[$inst findITerm [lindex $::macro_clock_pins 0]] getName]]
+  return [expr {$sum / [llength $pins] - [get_property $clock arrival_max_rise]}]
+}
+
+# outputs that drive loads, so that a later change can be checked for cells left dangling
+proc driven_outputs {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          dict set found [$inst getName] [[$iterm getMTerm] getName] 1
+          break
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc check_driven_outputs {before} {
+  set block [ord::get_db_block]
+  set dangling {}
+  dict for {name pins} $before {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach pin [dict keys $pins] {
+      set net [[$inst findITerm $pin] getNet]
+      set loads 0
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isInputSignal]} {
+            incr loads
+          }
+        }
+      }
+      if {$loads == 0} {
+        lappend dangling $name/$pin
+      }
+    }
+  }
+  if {[llength $dangling]} {
+    error "outputs left without loads: [lrange $dangling 0 19]"
+  }
+}
+
+# cells' masters and places, and the pin count of every net, before an edit
+proc layout_snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    dict set nets [$net getName] [llength [$net getITerms]]
+  }
+  return [list $cells $nets]
+}
+
+# nets whose pins changed or moved since the snapshot; their wires are routed again
+proc touched_nets {snapshot} {
+  lassign $snapshot cells nets
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name]
+        && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set found [$net getName] $net
+      }
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $nets $name] || [dict get $nets $name] != [llength [$net getITerms]])} {
+      dict set found $name $net
+    }
+  }
+  return [dict values $found]
+}
+
+proc destroy_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+proc count_markers {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type} [read $file]]
+  close $file
+  return $count
+}

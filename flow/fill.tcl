@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage route
+read_stage eco
 
 filler_placement $fill_cells
 global_connect

@@ -91,13 +91,22 @@ foreach inst [$block getInsts] {
 close $file
 puts [format "finish: macro clock lead %.3f to %.3f ns at the slow corner" \
   [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
-# the layout is kept for the other checks, so that a lead outside the window shows in the log alone
+# the layout is written first, so that a lead outside the window can still be inspected
 set outside 0
 foreach lead $leads {
   if {$lead < [lindex $macro_clock_lead 0] || $lead > [lindex $macro_clock_lead 1]} {
     incr outside
   }
 }
-if {$outside > 0} {
-  puts "finish: WARNING $outside macro clock leads outside $macro_clock_lead ns, see $dir/macro_clocks.rpt"
+# a miss stops the flow unless the pending list carries it with its figure
+set listed 0
+if {[file exists signoff/pending]} {
+  set file [open signoff/pending]
+  set listed [regexp -line {^macro_clock_lead\s} [read $file]]
+  close $file
+}
+if {$outside > 0 && !$listed} {
+  error "finish: $outside macro clock leads outside $macro_clock_lead ns, see $dir/macro_clocks.rpt"
+} elseif {$outside > 0} {
+  puts "finish: $outside macro clock leads outside $macro_clock_lead ns, listed as pending"
 }

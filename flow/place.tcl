@@ -4,6 +4,9 @@ read_stage stitch
 
 load_timing
 
+# a buffer at every switching port, so that no port meets logic directly
+buffer_ports
+
 # slew, capacitance and fanout limits, long nets buffered
 estimate_parasitics -placement
 repair_design

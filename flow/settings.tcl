@@ -149,9 +149,24 @@ set antenna_ratio_margin 30
 set grt_slew_margin 20
 set grt_cap_margin 20
 
-# detailed route; taps for a macro whose routed lead is outside the window lie this close to its buffer
+# detailed route
 set route_end_iteration 64
-set macro_retap_radius 400.0
+
+# macro leads on extracted wires, trimmed into the window less the guard at each end
+set macro_lead_rounds 3
+set macro_lead_guard 0.05
+set macro_delay_buffer sg13g2_buf_1
+set macro_delay_limit 2
+# a new tap lies this close to the first cell of the chain, costs as much as 0.1 ns of lead error plus
+# a nanosecond per 2 mm of distance, and may delay its other loads by this much at most
+set macro_retap_radius 300.0
+set macro_retap_trials 6
+set macro_retap_cost 200.0
+set macro_tap_shift 0.02
+
+# timing repair on extracted wires after routing; the new wires are estimates
+set eco_rounds 2
+set eco_setup_margin 0.05
 
 # fill, plain filler cells only: the decap cells break rule M1.b
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
