@@ -55,7 +55,7 @@ module zsm_cfir (
   end
 
   // I and then Q through one arithmetic pipeline: the tap pairs in the lane
-  // cycle, the products and their sum in the next
+  // cycle, the products and their sum in the next, saturation in the third
   logic lane_i_q;
   logic lane_q_q;
   logic fire_ovr_q;
@@ -137,13 +137,47 @@ module zsm_cfir (
                - (wide[4] <<< 8) - (wide[4] <<< 7) + (wide[4] <<< 1) + wide[4]
                + (wide[5] <<< 12) + (wide[5] <<< 9) + 36'd32768;
 
+  // The sum is registered before the saturation, because the two together
+  // miss the clock at the slow corner. Bits 35 to 33 only repeat the sign for
+  // any input, so bits 32 to 16 are stored. A clear cancels a result only in
+  // the cycle of its sum, so the samples dropped at a clear do not depend on
+  // this stage.
+  logic total_clk;
+  logic [16:0] total_q;
+  logic total_valid_q;
+  logic total_is_q_q;
+  logic total_ovr_q;
+
+  zsm_clock_gate u_total_gate (
+    .clk(clk),
+    .enable(sum_valid_q),
+    .test_enable(scan_en),
+    .gclk(total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
+    total_q <= total[32:16];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total_valid_q <= 1'b0;
+      total_is_q_q <= 1'b0;
+      total_ovr_q <= 1'b0;
+    end else begin
+      total_valid_q <= sum_valid_q & ~clear;
+      total_is_q_q <= sum_is_q_q;
+      total_ovr_q <= sum_ovr_q;
+    end
+  end
+
   // sat_16 of total >>> 16
   logic [15:0] result;
 
   always_comb begin
-    if (total[35:31] == 5'b00000 || total[35:31] == 5'b11111) begin
-      result = total[31:16];
-    end else if (total[35]) begin
+    if (total_q[16:15] == 2'b00 || total_q[16:15] == 2'b11) begin
+      result = total_q[15:0];
+    end else if (total_q[16]) begin
       result = 16'h8000;
     end else begin
       result = 16'h7FFF;
@@ -160,14 +194,14 @@ module zsm_cfir (
 
   zsm_clock_gate u_result_i_gate (
     .clk(clk),
-    .enable(sum_valid_q & ~sum_is_q_q),
+    .enable(total_valid_q & ~total_is_q_q),
     .test_enable(scan_en),
     .gclk(result_i_clk)
   );
 
   zsm_clock_gate u_result_q_gate (
     .clk(clk),
-    .enable(sum_valid_q & sum_is_q_q),
+    .enable(total_valid_q & total_is_q_q),
     .test_enable(scan_en),
     .gclk(result_q_clk)
   );
@@ -178,14 +212,14 @@ module zsm_cfir (
 
   always_ff @(posedge result_q_clk) begin
     out_q_q <= result;
-    out_ovr_q <= sum_ovr_q;
+    out_ovr_q <= total_ovr_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
     end else begin
-      out_valid_q <= sum_valid_q & sum_is_q_q & ~clear;
+      out_valid_q <= total_valid_q & total_is_q_q;
     end
   end
 

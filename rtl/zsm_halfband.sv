@@ -92,7 +92,7 @@ module zsm_halfband #(
   end
 
   // I and then Q through one arithmetic pipeline: the tap pairs in the lane
-  // cycle, the products and their sum in the next
+  // cycle, the products and their sum in the next, saturation in the third
   logic lane_i_q;
   logic lane_q_q;
   logic fire_ovr_q;
@@ -139,7 +139,7 @@ module zsm_halfband #(
   end
 
   logic pair_clk;
-  logic [19:0] result;
+  logic [20:0] sum;
 
   zsm_clock_gate u_pair_gate (
     .clk(clk),
@@ -165,7 +165,7 @@ module zsm_halfband #(
     // 9 inner - outer + 16 centre + rounding
     assign total = (27'($signed(inner_q)) <<< 3) + 27'($signed(inner_q)) - 27'($signed(outer_q))
                  + (27'($signed(centre_q)) <<< 4) + 27'd16;
-    assign result = saturate(23'($signed(total[26:5])));
+    assign sum = total[25:5];
   end else begin : g_long
     logic [20:0] pair0_q;
     logic [20:0] pair2_q;
@@ -189,8 +189,45 @@ module zsm_halfband #(
                  + (32'($signed(pair4_q)) <<< 7) + (32'($signed(pair4_q)) <<< 4)
                  + (32'($signed(pair4_q)) <<< 2) + (32'($signed(pair4_q)) <<< 1)
                  + (32'($signed(centre_q)) <<< 8) + 32'd256;
-    assign result = saturate(total[31:9]);
+    assign sum = total[29:9];
   end
+
+  // The sum is registered before the saturation, because the two together
+  // miss the clock at the slow corner. Of the bits kept after the shift, those
+  // above bit 25 (hb1) or 29 (hb2) only repeat the sign for any input, so they
+  // are not stored. A clear cancels a result only in the cycle of its sum, so
+  // the samples dropped at a clear do not depend on this stage.
+  logic total_clk;
+  logic [20:0] total_q;
+  logic total_valid_q;
+  logic total_is_q_q;
+  logic total_ovr_q;
+  logic [19:0] result;
+
+  zsm_clock_gate u_total_gate (
+    .clk(clk),
+    .enable(sum_valid_q),
+    .test_enable(scan_en),
+    .gclk(total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
+    total_q <= sum;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total_valid_q <= 1'b0;
+      total_is_q_q <= 1'b0;
+      total_ovr_q <= 1'b0;
+    end else begin
+      total_valid_q <= sum_valid_q & ~clear;
+      total_is_q_q <= sum_is_q_q;
+      total_ovr_q <= sum_ovr_q;
+    end
+  end
+
+  assign result = saturate(23'($signed(total_q)));
 
   // output registers, I held until Q is done
   logic result_i_clk;
@@ -202,14 +239,14 @@ module zsm_halfband #(
 
   zsm_clock_gate u_result_i_gate (
     .clk(clk),
-    .enable(sum_valid_q & ~sum_is_q_q),
+    .enable(total_valid_q & ~total_is_q_q),
     .test_enable(scan_en),
     .gclk(result_i_clk)
   );
 
   zsm_clock_gate u_result_q_gate (
     .clk(clk),
-    .enable(sum_valid_q & sum_is_q_q),
+    .enable(total_valid_q & total_is_q_q),
     .test_enable(scan_en),
     .gclk(result_q_clk)
   );
@@ -220,14 +257,14 @@ module zsm_halfband #(
 
   always_ff @(posedge result_q_clk) begin
     out_q_q <= result;
-    out_ovr_q <= sum_ovr_q;
+    out_ovr_q <= total_ovr_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
     end else begin
-      out_valid_q <= sum_valid_q & sum_is_q_q & ~clear;
+      out_valid_q <= total_valid_q & total_is_q_q;
     end
   end
 

@@ -34,7 +34,8 @@ module zsm_regs
   typedef enum logic [1:0] {
     IDLE,
     ACCESS,
-    WINDOW
+    WINDOW,
+    TABLE
   } state_t;
 
   state_t state_q;
@@ -49,6 +50,10 @@ module zsm_regs
   logic [4:0] table_index_q;
   logic [31:0] table_wdata_q;
   logic [31:0] channel_rdata [NUM_CHANNELS];
+  logic table_read;
+  logic [31:0] table_word;
+  logic table_word_clk;
+  logic [31:0] table_word_q;
   logic [31:0] global_rdata;
   logic [31:0] local_rdata;
   logic [31:0] read_value;
@@ -89,9 +94,14 @@ module zsm_regs
           if (reg_valid && is_window) begin
             window_req_q <= 1'b1;
             state_q <= WINDOW;
+          end else if (reg_valid && table_read) begin
+            state_q <= TABLE;
           end else if (reg_valid) begin
             state_q <= ACCESS;
           end
+        end
+        TABLE: begin
+          state_q <= ACCESS;
         end
         ACCESS: begin
           done_q <= 1'b1;
@@ -135,6 +145,31 @@ module zsm_regs
   assign table_wr_en = table_wr_q;
   assign table_index = table_index_q;
   assign table_wdata = table_wdata_q;
+
+  // A table read takes one cycle more. The selected channel's word is
+  // registered before the read multiplexer, because the path from the index
+  // through the channel's table multiplexer and on to rdata_q misses the clock.
+  assign table_read = !reg_write && is_table && (|selected);
+
+  always_comb begin
+    table_word = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      if (selected[c]) begin
+        table_word = table_rdata[c];
+      end
+    end
+  end
+
+  zsm_clock_gate u_gate_table_word (
+    .clk(clk),
+    .enable(state_q == TABLE),
+    .test_enable(scan_en),
+    .gclk(table_word_clk)
+  );
+
+  always_ff @(posedge table_word_clk) begin
+    table_word_q <= table_word;
+  end
 
   // channel registers
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
@@ -250,7 +285,7 @@ module zsm_regs
     local_rdata = is_global ? global_rdata : '0;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       if (selected[c]) begin
-        local_rdata = is_table ? table_rdata[c] : channel_rdata[c];
+        local_rdata = is_table ? table_word_q : channel_rdata[c];
       end
     end
   end
