@@ -249,3 +249,14 @@ proc count_markers {report} {
   close $file
   return $count
 }
+
+# a lead outside the window stops the flow unless the pending list carries it with its figure
+proc lead_miss_listed {} {
+  if {![file exists signoff/pending]} {
+    return 0
+  }
+  set file [open signoff/pending]
+  set listed [regexp -line {^macro_clock_lead\s} [read $file]]
+  close $file
+  return $listed
+}

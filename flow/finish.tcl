@@ -98,14 +98,7 @@ foreach lead $leads {
     incr outside
   }
 }
-# a miss stops the flow unless the pending list carries it with its figure
-set listed 0
-if {[file exists signoff/pending]} {
-  set file [open signoff/pending]
-  set listed [regexp -line {^macro_clock_lead\s} [read $file]]
-  close $file
-}
-if {$outside > 0 && !$listed} {
+if {$outside > 0 && ![lead_miss_listed]} {
   error "finish: $outside macro clock leads outside $macro_clock_lead ns, see $dir/macro_clocks.rpt"
 } elseif {$outside > 0} {
   puts "finish: $outside macro clock leads outside $macro_clock_lead ns, listed as pending"
