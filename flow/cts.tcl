@@ -217,10 +217,6 @@ proc choose_tap {inst rate} {
       continue
     }
     set gap [distance $location $place]
-    # a far tap's wire is what the placement estimate misreads most after routing
-    if {$gap > $::macro_retap_radius} {
-      continue
-    }
     set lead [expr {$capture - [late_arrival [$net getFirstOutput]] - $::macro_buffer_delay - $rate * $gap}]
     set cost [expr {abs($lead - $::lead_aim) * 2000.0 + $gap}]
     if {![dict exists $trunks $net]} {
