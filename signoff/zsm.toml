@@ -121,3 +121,8 @@ from = ["u_bridge.rdata_q"]
 to = ["u_apb.prdata_q"]
 gated_by = ["u_apb.u_sync_ack.stage2_q", "u_apb.u_sync_core.stage2_q"]
 reason = "held read data, stable from before ack rises and loaded through a clock gate that the synchronized acknowledge opens"
+
+# The release leaves IHP's extra rules out above 10,000 cells; on this die they
+# take over an hour beside the main deck, which runs in full.
+[decks]
+extra_rules = false
