@@ -139,7 +139,7 @@ else
 endif
 
 # continuous integration
-ci: ci-design place early route check-route-slack eqcheck check-floorplan
+ci: ci-design place early route check-route-slack eqcheck-placed check-floorplan
 
 ci-design:
 	signoff run signoff/zsm.toml --only lock,design,bench,coverage,mutants
