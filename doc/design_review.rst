@@ -6,7 +6,7 @@ The plan was reviewed against the requirements alone, by working concrete
 cases through it. Each row gives the failing case, its severity, the fix now
 in the specification, and the test or run that covers it. Rows R1 to R12 come
 from the first review of the plan, rows S1 to S4 from a second reading of the
-plan. A cover marked "planned" is not run yet.
+plan. A cover marked "planned" is not run yet, and run numbers refer to the run records.
 
 .. list-table::
    :header-rows: 1
@@ -31,22 +31,22 @@ plan. A cover marked "planned" is not run yet.
      - The tuning tables alone are 4,096 scan flip-flops; with macros counted in the 62% the outline exceeds 7 mm2.
      - serious
      - Utilization counts standard cells over the core less macros and keep-out; NUM_CHANNELS and the outline follow the first synthesis.
-     - first synthesis and outline derivation (run records)
+     - run 001 (first synthesis and outline)
    * - R4
      - Hardened channel partitions do not stack in the outline beside the keep-out and the APB edge.
      - serious
      - The block is implemented flat, the channels are regions of one floorplan.
-     - first placement with picture (run records)
+     - run 002 (placement and picture)
    * - R5
      - A partition grid of Metal1 rails and Metal5 straps, both horizontal, leaves most rows unconnected.
      - serious
      - Flat grid of Metal1 rails and vertical TopMetal1 straps with via stacks; Metal5 straps only over the macros.
-     - grid check at placement; sign-off grid and ir
+     - sign-off grid check of run 003; ir in the sign-off run
    * - R6
      - Retimed partition ports carry reset, scan_en and test_mode; in shift the flops shift data into them.
      - serious
      - No partition; reset, scan_en and test_mode are never retimed and are held by case analysis per mode.
-     - scan shift simulation through every chain (planned)
+     - scan shift simulation through all 24 chains of the placed design
    * - R7
      - presetn asserts just after the core side has synchronized a request; reset values are written.
      - minor
@@ -66,12 +66,12 @@ plan. A cover marked "planned" is not run yet.
      - Chains of 1,500 and gated leaves leave no room for the late change's flip-flops.
      - minor
      - Chains of at most 1,480 flip-flops, an ungated leaf near the power stage and registers, 60% density there.
-     - floorplan check (chain lengths); clock tree (planned)
+     - floorplan check (chains of 963 and 964 flip-flops); spare leaf clk_core_spare_leaf kept by the tree stage
    * - R11
      - Macro data pins need 1.03 ns of hold at the slow corner.
      - minor
      - Macro clocks early; about one delay cell per data bit counted in the area.
-     - hold at sign-off (planned)
+     - hold in the sign-off run 003, which still misses at the SRAM inputs (listed)
    * - R12
      - 3,017 x 2,320 um is over 7 mm2.
      - minor

@@ -1,0 +1,77 @@
+====
+Runs
+====
+
+One row per run that decided something. Slack is in func at the slow corner
+unless the row says otherwise; hold is the worst of the slow and fast
+corners. Overflow is global-route overflow in tracks, DRC the router's
+violations after detailed routing. Each record gives the paths, the cause and
+the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 16 9 9 9 9 6 16
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - 001
+     - 2c54114
+     - synthesis, outline
+     - -1.78 (estimate)
+     - -1690 (estimate)
+     - none
+     - none
+     - none
+     - 2.094 mm2 cells, 2.417 mm2 after scan; die 6.510 mm2
+   * - 002
+     - 33ecaba
+     - placement
+     - -0.68
+     - -4.48
+     - none
+     - 2,122
+     - none
+     - 61.79% utilization
+   * - 002
+     - a2a2a6a
+     - placement and repair
+     - -0.23
+     - none
+     - none
+     - none
+     - none
+     - 61.91% utilization
+   * - 003
+     - a2a2a6a
+     - routed, full sign-off
+     - -0.120
+     - -0.685
+     - -0.291
+     - none
+     - 0
+     - 5.075 mm2 cells and macros
+   * - 004
+     - 780d3a4
+     - routed (SRAM taps within 300 um)
+     - -0.352
+     - -8.122
+     - +0.041
+     - none
+     - 0
+     - none
+   * - 005
+     - a93f032
+     - routed, flow timing met
+     - +0.010
+     - 0
+     - +0.070
+     - 2,354 edges over adjusted capacity, routable
+     - 0
+     - 2.432 mm2 cells after scan; die 6.532 mm2
