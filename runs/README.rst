@@ -75,3 +75,12 @@ the fix.
      - 2,354 edges over adjusted capacity, routable
      - 0
      - 2.432 mm2 cells after scan; die 6.532 mm2
+   * - 006
+     - a93f032
+     - full sign-off of run 005
+     - +0.126
+     - 0
+     - +0.071
+     - none
+     - 0
+     - 6.532 mm2 die, 178.3 mW, IR 0.10%
