@@ -147,8 +147,10 @@ ci-design:
 # sign-off, on the files that its configuration names
 SIGNOFF_FILES := $(shell python3 -c "import tomllib; print(*tomllib.load(open('signoff/zsm.toml', 'rb'))['files'].values())")
 
+# the command first, then the project's own checks that it does not make
 signoff: $(SIGNOFF_FILES)
 	signoff run signoff/zsm.toml
+	$(MAKE) check-floorplan scan-shift xcheck
 
 # routing, GDS and hand-off views
 route: $(FINAL_DEF)
