@@ -66,7 +66,7 @@ plan. A cover marked "planned" is not run yet, and run numbers refer to the run 
      - Chains of 1,500 and gated leaves leave no room for the late change's flip-flops.
      - minor
      - Chains of at most 1,480 flip-flops, an ungated leaf near the power stage and registers, 60% density there.
-     - floorplan check (chains of 963 and 964 flip-flops); spare leaf clk_core_spare_leaf kept by the tree stage
+     - floorplan check (run 005: chains of 976 and 977 flip-flops, and 88 on pclk); spare leaf clk_core_spare_leaf kept by the tree stage
    * - R11
      - Macro data pins need 1.03 ns of hold at the slow corner.
      - minor
