@@ -57,3 +57,7 @@ min = 94.0
 [[goal]]
 figure = "bench_frames_dropped"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"             # outline at 62% starting utilization, fixed at the rtl freeze
+max = 6550000
