@@ -3,6 +3,7 @@ BUILD ?= build/zsm
 include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include eco/eco.mk
 
 SYNTH_DIR := $(BUILD)/synth
 SIM_DIR := $(BUILD)/sim

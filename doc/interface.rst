@@ -175,7 +175,7 @@ Address  Name         Access  Fields
 =======  ===========  ======  ====================================================
 0x000    ID           RO      0x5A534D00 + NUM_CHANNELS
 0x004    STATUS       RO      [3:0] channel enabled, [11:8] readout pending
-0x008    SKIP_COUNT   RO      reserved for the late change; reads 0
+0x008    SKIP_COUNT   RO      reads 0 in the base revision (see Skipped frames)
 0x010    PERF_CTRL    RW      [0] run; writing 1 clears both counters and starts them
 0x014    PERF_CYCLES  RO      clk_core cycles while run is 1
 0x018    PERF_BUSY    RO      cycles while run is 1 in which the FFT took a sample
@@ -213,6 +213,26 @@ Window
 
 Window word n (0 to 255) is at 0x800 + 4n, bits 15:0, read and write. Its
 content is undefined after rst_core_n.
+
+Skipped frames
+--------------
+
+Revision zsm_eco leaves every frame marked overrange out of its segment's
+sums and frame count, while the max-hold still takes it (specification,
+Revision zsm_eco). SKIP_COUNT counts these skipped frames over all channels.
+In the base revision the register is not implemented, reads 0 and ignores
+writes.
+
+=======  ===========  ======  ====================================================
+Address  Name         Access  Fields in revision zsm_eco
+=======  ===========  ======  ====================================================
+0x008    SKIP_COUNT   RO/WC   [7:0] frames skipped on any channel, saturating at
+                              255; any write clears it, whatever the data
+=======  ===========  ======  ====================================================
+
+rst_core_n also clears the count. The outcome of a skip or a read in the
+cycle of a clearing write or an increment is given in the specification
+(Revision zsm_eco).
 
 When requests meet
 ==================

@@ -476,6 +476,52 @@ bit again. DROPPED and LOST clear on the write that enables the channel, and
 an event in that cycle is not counted. The PERF counters are 32 bits and both
 stop when PERF_CYCLES reaches its maximum.
 
+Revision zsm_eco
+================
+
+Revision zsm_eco leaves frames captured under overrange out of the sums. A
+frame is skipped when its frame tag carries the overrange mark (the ``ovr``
+bit, see Overrange marking). A skipped frame writes none of its bins into the
+average bank, because the bank's write enable ``avg_we_q`` stays low for the
+whole frame. The max-hold bank is written as for any other frame, and the
+frame sets the max flag at its end as before.
+
+The summed flag and the frame count follow ``avg_we_q``, so a segment's
+record is as if its skipped frames were not there. The sum field holds the
+sum over the frames that were not skipped, the frames field their number, and
+the max field the max-hold over all frames of the segment, skipped ones
+included. This holds wherever a skipped frame lies in the segment:
+
+- a skipped first frame clears the flags and the count as usual and leaves
+  the summed flag clear, so the next frame writes its power instead of adding
+  it;
+- a skipped last frame closes the segment with the flags and the count of
+  the frames before it;
+- when a skipped frame is followed in the next slot by a frame of the same
+  channel, that frame takes the flags of the skipped frame's last write
+  directly, and they show that nothing was written.
+
+A segment whose every frame is skipped keeps its summed flag clear. Its 384
+records carry sum 0 and frames 0, and the max field carries the max-hold of
+the skipped frames as usual. The sticky overrange bit of ``CH_STATUS`` is
+set by a skipped frame as in the base revision.
+
+``SKIP_COUNT`` (byte address 0x008) counts skipped frames over all channels
+in bits 7:0, and bits 31:8 read 0. The power stage gives one overrange event
+per marked frame, as the frame's first bin is written, and
+events of several channels never fall in one cycle. Each event adds one to
+the count, which saturates at 255. rst_core_n and every APB write to 0x008
+clear the count, whatever the write data. An event in the core cycle of the
+clearing write is counted, so the register then reads 1. A read whose data
+the register file samples in the cycle of an increment returns the count
+before the increment, and the increment is kept. In the base revision the
+address reads 0.
+
+The revision is made on the routed base layout, and its macros, pins, clock
+tree and power grid stay as they are. The change adds or moves at most 300
+cells. The count register has no clock gate, so its flip-flops join an
+existing ungated clock leaf, and they are stitched into existing scan chains.
+
 Physical plan
 =============
 
