@@ -50,3 +50,14 @@ define equiv_run
 	cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 		status=$$?; tail -n 3 eqcheck.out; exit $$status
 endef
+
+# equivalence of two netlists of the same registers: $(call equiv_gates,FOLDER,GOLDEN,CANDIDATE)
+define equiv_gates
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	scripts/drop_port.py zsm $(2) $(1)/in/golden.v scan_out
+	scripts/drop_port.py zsm $(3) $(1)/in/zsm.v scan_out
+	sed -e 's|@KIT_REF@|$(KIT_REF)|g' -e 's|@THREADS@|$(EQUIV_THREADS)|g' tools/eqcheck_gates.yaml > $(1)/job.yaml
+	cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+		status=$$?; tail -n 3 eqcheck.out; exit $$status
+endef
