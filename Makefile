@@ -104,7 +104,7 @@ early: place
 early-synth: $(SYNTH_NETLIST)
 	signoff run signoff/zsm.toml --early $(SYNTH_NETLIST) --out build/signoff/zsm.early-synth
 
-# equivalence with the RTL, on the last netlist of the flow
+# equivalence
 $(EQUIV_DIR)/placed.v: place
 	mkdir -p $(@D)
 	DEF_IN=$(PLACED_DEF) NETLIST_OUT=$@ $(OPENROAD) scripts/def_to_verilog.tcl > $(@D)/placed.log 2>&1 \
@@ -115,8 +115,15 @@ $(EQUIV_DIR)/routed.v: $(FINAL_DEF)
 	DEF_IN=$(FINAL_DEF) NETLIST_OUT=$@ $(OPENROAD) scripts/def_to_verilog.tcl > $(@D)/routed.log 2>&1 \
 		|| { tail -n 20 $(@D)/routed.log; exit 1; }
 
-eqcheck: $(EQUIV_DIR)/routed.v $(SYNTH_NETLIST)
-	$(call equiv_run,$(EQUIV_DIR)/routed,$<,$(SYNTH_DIR)/stages)
+# Timing repair after placement rebuilds arithmetic cones that the synthesis
+# stages no longer describe, and a proof of the routed netlist against the RTL
+# ends undecided. The routed netlist is compared with the synthesized one
+# instead, register by register, once eqcheck-synth has proved that one.
+eqcheck: eqcheck-synth $(EQUIV_DIR)/routed.v
+	$(call equiv_gates,$(EQUIV_DIR)/routed,$(SYNTH_NETLIST),$(EQUIV_DIR)/routed.v)
+
+eqcheck-synth: $(SYNTH_NETLIST)
+	$(call equiv_run,$(EQUIV_DIR)/synth,$<,$(SYNTH_DIR)/stages)
 
 eqcheck-placed: $(EQUIV_DIR)/placed.v $(SYNTH_NETLIST)
 	$(call equiv_run,$(EQUIV_DIR)/placed,$<,$(SYNTH_DIR)/stages)
@@ -124,9 +131,6 @@ eqcheck-placed: $(EQUIV_DIR)/placed.v $(SYNTH_NETLIST)
 # routed slack, unless the pending list carries the miss
 check-route-slack: $(FINAL_DEF)
 	scripts/check_route_slack.py $(BUILD)/finish/finish.log signoff/pending
-
-eqcheck-synth: $(SYNTH_NETLIST)
-	$(call equiv_run,$(EQUIV_DIR)/synth,$<,$(SYNTH_DIR)/stages)
 
 # floorplan and scan targets
 check-floorplan: place
@@ -140,7 +144,7 @@ else
 endif
 
 # continuous integration
-ci: ci-design place early route check-route-slack eqcheck-placed check-floorplan
+ci: ci-design place early route check-route-slack eqcheck-placed eqcheck check-floorplan
 
 ci-design:
 	signoff run signoff/zsm.toml --only lock,design,bench,coverage,mutants
@@ -148,10 +152,18 @@ ci-design:
 # sign-off, on the files that its configuration names
 SIGNOFF_FILES := $(shell python3 -c "import tomllib; print(*tomllib.load(open('signoff/zsm.toml', 'rb'))['files'].values())")
 
-# the command first, then the project's own checks that it does not make
+# the command first, then every project check that it does not make; each reports, and the target
+# fails at the end if any of them failed
+PROJECT_CHECKS := check-floorplan check-route-slack check-clock-tree scan-shift xcheck eqcheck
+
 signoff: $(SIGNOFF_FILES)
-	signoff run signoff/zsm.toml
-	$(MAKE) check-floorplan scan-shift xcheck
+	@failed=""; \
+	signoff run signoff/zsm.toml || failed="$$failed zsm"; \
+	for check in $(PROJECT_CHECKS); do \
+		$(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the command and every project check passed"
 
 # routing, GDS and hand-off views
 route: $(FINAL_DEF)

@@ -14,4 +14,15 @@ foreach macro {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
 read_def $::env(DEF_IN)
-write_verilog $::env(NETLIST_OUT)
+
+# Fill, decap and antenna cells hold no logic and are left out, so that the
+# equivalence checker drops no instance of its own accord.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $::env(NETLIST_OUT)
