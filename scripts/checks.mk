@@ -48,3 +48,47 @@ xcheck-rtl:
 xcheck-synth: $(XCHECK_NETLIST)
 	$(call passing_run,$(CHECKS_DIR)/xcheck/synth.log,XCHECK,xcheck_tb,\
 		$(KIT_SIM_MODELS) $(XCHECK_NETLIST) scripts/xcheck_tb.sv)
+
+# clock tree of the final layout, a session for each corner and mode
+# The latencies of several corners in one session mix, so each session reads one corner's
+# libraries and parasitics.
+CLOCK_TREE_DIR ?= $(CHECKS_DIR)/clock_tree
+CLOCK_TREE_LAYOUT ?= $(BUILD)/finish
+CLOCK_TREE_REPORTS := $(foreach corner,slow fast,$(foreach mode,func shift,$(CLOCK_TREE_DIR)/$(corner)_$(mode).rpt))
+
+.PHONY: check-clock-tree
+
+$(CLOCK_TREE_LAYOUT)/zsm_slow.spef $(CLOCK_TREE_LAYOUT)/zsm_fast.spef: $(CLOCK_TREE_LAYOUT)/zsm.def
+	test -s $@
+
+# Any warning of the session fails the report, because a SPEF that does not match the DEF only warns.
+$(CLOCK_TREE_DIR)/%.rpt: $(CLOCK_TREE_LAYOUT)/zsm.def $(CLOCK_TREE_LAYOUT)/zsm_slow.spef \
+		$(CLOCK_TREE_LAYOUT)/zsm_fast.spef scripts/check_clock_tree.tcl constraints/zsm.sdc flow/settings.tcl
+	mkdir -p $(@D)
+	rm -f $@.part
+	CLOCK_TREE_CORNER=$(firstword $(subst _, ,$*)) ZSM_MODE=$(lastword $(subst _, ,$*)) \
+		CLOCK_TREE_LAYOUT=$(CLOCK_TREE_LAYOUT) CLOCK_TREE_REPORT=$@.part \
+		timeout $(CHECK_SECONDS) env $(OPENROAD) scripts/check_clock_tree.tcl > $(@D)/$*.log 2>&1; \
+		status=$$?; test $$status -ne 124 || echo "time-out after $(CHECK_SECONDS) s"; \
+		test $$status -eq 0 || { tail -n 20 $(@D)/$*.log; exit 1; }
+	! grep -m 10 -E '^\[(WARNING|ERROR)' $(@D)/$*.log
+	mv $@.part $@
+
+check-clock-tree: $(CLOCK_TREE_REPORTS)
+	awk 'FNR == 1 { run = FILENAME; sub(/.*\//, "", run); sub(/\.rpt$$/, "", run); runs[++count] = run; table = 0 } \
+		/^figure / { table = 1; next } \
+		table && NF == 0 { table = 0; next } \
+		table { if ($$NF != "ok" && $$NF != "over") unparsed[run]++; split(run, words, "_"); \
+			rows = rows sprintf("%-6s %-6s %s\n", words[1], words[2], $$0) } \
+		/^(not measured|lead outside)/ { notes = notes run ": " $$0 "\n" } \
+		/^result: (pass|fail)$$/ { result[run] = $$2 } \
+		END { printf "%-6s %-6s %-20s %8s  %-16s %s\n%s\n%s", "corner", "mode", "figure", "value", "budget", "result", rows, notes; \
+			failed = 0; \
+			for (i = 1; i <= count; i++) { run = runs[i]; verdict = run in result ? result[run] : "no result"; \
+				if (unparsed[run]) verdict = "unparsed lines"; \
+				if (verdict != "pass") failed++; \
+				print run ": " verdict } \
+			print "clock tree: " (failed ? "fail" : "pass") }' \
+		$(CLOCK_TREE_REPORTS) > $(CLOCK_TREE_DIR)/summary.rpt
+	cat $(CLOCK_TREE_DIR)/summary.rpt
+	test "$$(tail -n 1 $(CLOCK_TREE_DIR)/summary.rpt)" = "clock tree: pass"
