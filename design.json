@@ -86,7 +86,10 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_min",
-      "+test=restart"
+      "+test=restart",
+      "+test=reenable",
+      "+test=stall2",
+      "+test=reset_window"
     ]
   },
   "spec": "doc/spec.rst",

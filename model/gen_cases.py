@@ -156,6 +156,10 @@ def case_stall4():
     return sweep_case(6, 4, 1, 3, 0xE0D0C0B1, 15000, 0x0DEC0DE5, 3, 140.7, -55.3)
 
 
+def case_stall2():
+    return sweep_case(6, 4, 2, 0, 0x2B7E1516, 15000, 0x28AED2A7, 3, -160.4, 61.7)
+
+
 def case_basic():
     step = 0x0CCCCCCD
     bins = [42.5, -17.25]
@@ -165,6 +169,63 @@ def case_basic():
     return params_words(4, antennas, channels), {3: [bins[j % 2] for j in range(4)]}
 
 
+# revision eco: frames marked overrange are skipped
+
+def case_eco_first():
+    # One burst hits frame 0 alone of segment 1, the next frame 3 alone of
+    # segment 2. Segment 0's tone lies at bin 0, the first bin that segment
+    # 1's frame 1 updates, so a sum carried over from segment 0 shows there.
+    step = 0x3A5C7E91
+    bins = [0.3, 20.6, 161.2]
+    antennas = [None, None, antenna(step, 14000, 0x5F3759DF, 3, (18240, 4, 11040)), None]
+    channels = {1: channel(2, 0, 4, 0, [offset_for(step, b, 8) for b in bins])}
+    return params_words(3, antennas, channels), {1: bins}
+
+
+def case_eco_all():
+    # a burst over segment 1 marks all four of its frames and none of the others
+    step = 0xC4A1B2E3
+    bins = [88.4, -44.7, 135.9]
+    antennas = [None, antenna(step, 16000, 0x1B873593, 3, (1000000, 8000, 10240)), None, None]
+    channels = {3: channel(1, 0, 4, 0, [offset_for(step, b, 8) for b in bins])}
+    return params_words(3, antennas, channels), {3: bins}
+
+
+def all_marked_case(nseg, frames, channels_antennas, bins, steps):
+    antennas = [None] * 4
+    channels = {}
+    for c, a in channels_antennas.items():
+        antennas[a] = antenna(steps[a], 15000, 0x2545F491 + 0x1111 * a, 3, (1, 1, 0))
+        channels[c] = channel(a, 0, frames, 0,
+                              [offset_for(steps[a], b, 8) for b in bins[c]])
+    return params_words(nseg, antennas, channels), bins
+
+
+def case_eco_saturate():
+    # 4 * 65 marked frames, beyond the counter's 255
+    steps = [0x0F0F1234, 0x7A3B9C11, 0xB3D5E7F9, 0x4C2E6A81]
+    bins = {c: [-150.3 + 97.7 * c] for c in range(4)}
+    return all_marked_case(1, 65, {c: c for c in range(4)}, bins, steps)
+
+
+def case_eco_read():
+    return all_marked_case(1, 32, {0: 0}, {0: [60.8]}, [0x1D2C3B4A, 0, 0, 0])
+
+
+def case_eco_reset():
+    return all_marked_case(2, 8, {2: 3}, {2: [-99.1, 33.3]}, [0, 0, 0, 0x6E5D4C3B])
+
+
+# the revision each case is made for, base unless named here
+REVISION = {
+    "eco_first": "eco",
+    "eco_all": "eco",
+    "eco_four": "eco",
+    "eco_saturate": "eco",
+    "eco_read": "eco",
+    "eco_reset": "eco",
+}
+
 CASES = {
     "workload": case_workload,
     "decim": case_decim,
@@ -173,7 +234,14 @@ CASES = {
     "overrange": case_overrange,
     "stall": case_stall,
     "stall4": case_stall4,
+    "stall2": case_stall2,
     "basic": case_basic,
+    "eco_first": case_eco_first,
+    "eco_all": case_eco_all,
+    "eco_four": case_overrange,
+    "eco_saturate": case_eco_saturate,
+    "eco_read": case_eco_read,
+    "eco_reset": case_eco_reset,
 }
 
 
@@ -188,14 +256,22 @@ def sine_text():
 
 
 def check_tones(name, results, expected):
-    """Every segment must show its tone at the expected bin."""
+    """Every segment must show its tone at the expected bin.
+
+    A segment whose frames were all skipped has zero sums, and its max-hold
+    codes are used instead.
+    """
     for c, result in results.items():
         records = result["records"]
-        if not np.any(records & np.uint64(0xFFFFFFFF)):
-            raise SystemExit(f"{name}: channel {c} has all-zero sums")
         for j in range(records.shape[0]):
             bins = expected[c][j if len(expected[c]) > 1 else 0]
-            sums = (records[j] & np.uint64(0xFFFFFFFF)).astype(np.int64)
+            summed = int(records[j, 0] >> np.uint64(48)) & 0x1FF
+            field = np.uint64(0) if summed else np.uint64(32)
+            width = np.uint64(0xFFFFFFFF) if summed else np.uint64(0xFFFF)
+            sums = ((records[j] >> field) & width).astype(np.int64)
+            if not np.any(sums):
+                raise SystemExit(f"{name}: channel {c} segment {j} has all-zero "
+                                 f"{'sums' if summed else 'max-hold codes'}")
             peak = int(np.argmax(sums)) - 192
             if abs(peak - bins) > 1:
                 raise SystemExit(f"{name}: channel {c} segment {j} peaks at bin "
@@ -205,7 +281,7 @@ def check_tones(name, results, expected):
 def case_files(name):
     words, expected = CASES[name]()
     window = hann_half()
-    results = model.run_block(words, window)
+    results = model.run_block(words, window, REVISION.get(name, "base"))
     check_tones(name, results, expected)
     files = {
         "params.hex": hex_lines(words, 8),

@@ -498,6 +498,53 @@ def check_records():
             f"frame marks {list(model.overrange_words(result))}")
 
 
+@check
+def check_revision():
+    # D = 8, F = 2, S = 0: K = 768 outputs, 6,144 inputs a segment
+    settle, frames, nseg, decimation = 0, 2, 4, 8
+    segment_inputs = model.segment_length(settle, frames) * decimation
+    count = nseg * segment_inputs
+    i, q, _ = model.antenna_samples(0x1234567, 14000, 0x2545F491, 3, 0, 0, 0, count)
+    user = np.zeros(count, dtype=bool)
+    # segment 1 wholly, frame 0 alone of segment 2, frame 1 alone of segment 3
+    user[segment_inputs:segment_inputs + 5000] = True
+    user[2 * segment_inputs + 800] = True
+    user[3 * segment_inputs + 5200] = True
+    expected_marks = [[False, False], [True, True], [True, False], [False, True]]
+    words = np.full(nseg, 0x1234567 - 40 * 2 ** 20 // decimation)
+    n = np.arange(512)
+    window = np.floor(65535 * np.sin(np.pi * (n[:256] + 0.5) / 512) ** 2 + 0.5).astype(np.int64)
+    results = {revision: model.run_channel(1, (i, q, user), decimation, frames, settle, 1, words,
+                                           window, nseg, revision)
+               for revision in model.REVISIONS}
+    base, eco = results["base"], results["eco"]
+    require(base["frame_marks"].tolist() == expected_marks, f"frame marks {base['frame_marks'].tolist()}")
+    require(np.array_equal(base["power"], eco["power"]), "frame powers differ between revisions")
+    require(np.array_equal(model.frame_words(base), model.frame_words(eco)), "frame words differ")
+
+    for j in range(nseg):
+        kept = [f for f in range(frames) if not expected_marks[j][f]]
+        for revision, result, summed in (("base", base, list(range(frames))), ("eco", eco, kept)):
+            for r, record in enumerate(result["records"][j]):
+                record = int(record)
+                k = (r - 192) % 512
+                p = result["power"][j, :, k]
+                want_sum = int(sum(p[f] for f in summed))
+                require(record & 0xFFFFFFFF == want_sum, f"{revision} segment {j} record {r} sum")
+                require((record >> 32) & 0xFFFF == int(model.max_code(p).max()),
+                        f"{revision} segment {j} record {r} max-hold takes every frame")
+                require((record >> 48) & 0x1FF == len(summed), f"{revision} segment {j} frame count")
+                require(record >> 57 == (1 << 5), f"{revision} segment {j} entry and channel")
+    require(not np.any(eco["records"][1] & np.uint64(0xFFFFFFFF)), "a wholly skipped segment has zero sums")
+    require(np.array_equal(base["records"][0], eco["records"][0]), "an unmarked segment is the same in both")
+    try:
+        model.summed_frames(base["frame_marks"], "late")
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("an unknown revision is accepted")
+
+
 # deliberate faults, one per check
 
 def delayed(function):
@@ -520,6 +567,8 @@ FAULTS = {
     "frames": lambda: patch(segment_length=lambda s, f: 512 + 256 * (f - 1)),
     "tuning": lambda: patch(FIRST_UPDATED_SEGMENT=1),
     "records": lambda: patch(OUTPUT_BINS=np.arange(384)),
+    "revision": lambda: patch(summed_frames=lambda marks, revision:
+                              np.ones_like(np.asarray(marks, dtype=bool))),
 }
 
 ORIGINAL = {name: getattr(model, name) for name in

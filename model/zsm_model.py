@@ -27,6 +27,9 @@ FIRST_UPDATED_SEGMENT = 2
 # output order of the records: bins -192 to +191
 OUTPUT_BINS = np.concatenate([np.arange(320, 512), np.arange(0, 192)])
 
+# base: every frame is summed; eco: a frame marked overrange is skipped
+REVISIONS = ("base", "eco")
+
 
 def wrap(value, bits):
     half = 1 << (bits - 1)
@@ -327,6 +330,18 @@ def max_code(p):
     return np.where(p < 2048, p, code)
 
 
+# frames that reach the sums
+
+def summed_frames(frame_marks, revision):
+    """Frames summed, shape (nseg, frames). The max-hold takes every frame."""
+    marks = np.asarray(frame_marks, dtype=bool)
+    if revision == "base":
+        return np.ones_like(marks)
+    if revision == "eco":
+        return ~marks
+    raise ValueError(f"unknown revision {revision!r}, expected one of {REVISIONS}")
+
+
 # whole channel and block
 
 def decimation_of(code):
@@ -334,13 +349,15 @@ def decimation_of(code):
 
 
 def run_channel(channel, antenna, decimation, frames, settle, num_offsets,
-                words, window, nseg):
+                words, window, nseg, revision="base"):
     """One channel's spectra.
 
     antenna is (I, Q, tuser) from the channel's sample 0 on; words holds the
     tuning word of every segment. Returns a dict of arrays: power and code
-    (nseg, frames, 512) in bin order, frame marks (nseg, frames) and the
-    records (nseg, 384) as unsigned 64-bit words.
+    (nseg, frames, 512) in bin order, frame marks and summed frames (nseg,
+    frames) and the records (nseg, 384) as unsigned 64-bit words. In the
+    revision eco a segment whose frames are all skipped has zero sums and a
+    frame count of 0.
     """
     length = segment_length(settle, frames)
     inputs = nseg * length * decimation
@@ -356,19 +373,22 @@ def run_channel(channel, antenna, decimation, frames, settle, num_offsets,
     p = power(re, im).reshape(nseg, frames, FRAME_LEN)
     code = max_code(p)
     frame_marks = marks[index].any(axis=2)
+    summed = summed_frames(frame_marks, revision)
 
-    total = p.sum(axis=1)[:, OUTPUT_BINS]
+    total = (p * summed[:, :, None]).sum(axis=1)[:, OUTPUT_BINS]
     peak = code.max(axis=1)[:, OUTPUT_BINS]
+    counts = summed.sum(axis=1)
     entries = segment_entries(num_offsets, nseg)
     records = (total.astype(np.uint64)
                | (peak.astype(np.uint64) << np.uint64(32))
-               | (np.uint64(frames) << np.uint64(48))
+               | (counts.astype(np.uint64)[:, None] << np.uint64(48))
                | (entries.astype(np.uint64)[:, None] << np.uint64(57))
                | (np.uint64(channel) << np.uint64(62)))
     return {
         "power": p,
         "code": code,
         "frame_marks": frame_marks,
+        "summed": summed,
         "records": records,
         "output": (out_i, out_q, marks),
     }
@@ -417,7 +437,7 @@ def parse_params(words):
     return case
 
 
-def run_block(words, window):
+def run_block(words, window, revision="base"):
     """All enabled channels of a case; returns {channel: run_channel result}."""
     case = parse_params(words)
     nseg = case["nseg"]
@@ -435,5 +455,5 @@ def run_block(words, window):
                                          cfg["updates"], nseg)
         results[c] = run_channel(c, streams[cfg["antenna"]], cfg["decimation"],
                                  cfg["frames"], cfg["settle"], cfg["num_offsets"],
-                                 words_per_segment, window, nseg)
+                                 words_per_segment, window, nseg, revision)
     return results

@@ -140,6 +140,8 @@ module zsm_tb;
 
   // run state
   string test;
+  string revision;
+  bit eco;
   string stage;
   int errors;
   real watchdog_ns;
@@ -382,14 +384,30 @@ module zsm_tb;
     if (errors + u_trace.errors != errors_before) finish_run();
   endtask
 
+  // only the first segments of the loaded case
+  task automatic limit_segments(input int count);
+    longint limit;
+    nseg = count;
+    stream_samples = 0;
+    for (int a = 0; a < ANTENNAS; a++) ant_limit[a] = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!enabled(c)) continue;
+      limit = count * seg_samples[c];
+      if (limit > longint'(ant_limit[antenna_of[c]])) ant_limit[antenna_of[c]] = 32'(limit);
+      if (limit > stream_samples) stream_samples = limit;
+      u_trace.expected[c] = count;
+    end
+    u_trace.nseg = count;
+  endtask
+
   // programming a case
   task automatic load_window();
     for (int n = 0; n < 256; n++) write_reg(ADDR_WINDOW + 12'(4 * n), {16'd0, window[n]});
   endtask
 
-  task automatic configure();
+  task automatic configure(input bit with_window = 1'b1);
     stage = "configuring the case";
-    load_window();
+    if (with_window) load_window();
     for (int c = 0; c < CHANNELS; c++) begin
       if (!enabled(c)) continue;
       for (int e = 0; e < 32; e++)
@@ -426,12 +444,29 @@ module zsm_tb;
     return (paced ? stream_samples * 13000 / 12288 : stream_samples) + 20000;
   endfunction
 
-  // registers once every segment is in
-  task automatic check_channels_idle(input bit drops, input bit last_segment = 1'b0);
+  // frames skipped on all channels since the checker's last restart; the runs
+  // that call this stream without drops, so every short segment is a skip
+  function automatic int skipped_frames();
+    int total;
+    total = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      if (enabled(c)) total += u_trace.missing_frames[c];
+    return total;
+  endfunction
+
+  function automatic logic [31:0] skip_count_after(input int skips);
+    if (!eco) return 0;
+    return skips > 255 ? 32'd255 : 32'(skips);
+  endfunction
+
+  // registers once every segment is in; skips < 0 takes the records' count
+  task automatic check_channels_idle(input bit drops, input bit last_segment = 1'b0, input int skips = -1);
     logic [31:0] data;
     bit marked;
     stage = "final register checks";
     expect_reg(ADDR_STATUS, 32'(mask), "STATUS (enabled, no readout pending)");
+    expect_reg(ADDR_SKIP_COUNT, skip_count_after(skips < 0 ? skipped_frames() : skips),
+               $sformatf("SKIP_COUNT after %0d skipped frames", skips < 0 ? skipped_frames() : skips));
     for (int c = 0; c < CHANNELS; c++) begin
       if (!enabled(c)) continue;
       marked = last_segment ? u_trace.segment_marked(c, nseg - 1) : u_trace.overrange_seen(c);
@@ -606,13 +641,13 @@ module zsm_tb;
     end
   endtask
 
-  task automatic test_overrange();
+  task automatic test_overrange(input string name = "overrange");
     logic [31:0] data;
     int checked [CHANNELS];
     longint deadline;
     bit marked;
 
-    load_case("overrange", 1'b0);
+    load_case(name, 1'b0);
     configure();
     u_trace.ready_pct = 100;
     start_streams(1'b0);
@@ -844,6 +879,502 @@ module zsm_tb;
     expect_reg(channel_reg(c, OFFSET_DROPPED), 2, "DROPPED after the second run");
     expect_reg(channel_reg(c, OFFSET_LOST), 2, "LOST after the second run");
     expect_reg(channel_reg(c, OFFSET_CH_STATUS), 32'hD, "CH_STATUS after the second run");
+  endtask
+
+  task automatic test_reenable();
+    int c;
+    int a;
+
+    load_case("stall", 1'b0);
+    limit_segments(3);
+    configure();
+    u_trace.ready_pct = 100;
+    start_streams(1'b0);
+    c = first_channel();
+    a = antenna_of[c];
+
+    // disable halfway through segment 1, whose only frame is never complete
+    wait_records(c, BINS, 2 * seg_samples[c], "the readout of segment 0");
+    wait_samples(a, seg_samples[c] + seg_samples[c] / 2, 2 * seg_samples[c], "the middle of segment 1");
+    stage = "disable in mid-segment";
+    write_reg(channel_reg(c, OFFSET_CTRL), ctrl[c] & ~32'h1);
+    stop_streams();
+    u_trace.quiet = 1'b1;
+    core_ticks(3000);
+    expect_reg(ADDR_STATUS, 0, "STATUS after disable in mid-segment");
+
+    // the new run starts from segment 0 and table entry 0 at the next sample
+    stage = "enable after a disable in mid-segment";
+    u_trace.restart();
+    u_trace.quiet = 1'b0;
+    write_reg(channel_reg(c, OFFSET_CTRL), ctrl[c]);
+    expect_reg(ADDR_STATUS, 32'(mask), "STATUS after enable");
+    core_ticks(20);
+    start_streams(1'b0);
+    wait_segments(stream_cycles(1'b0));
+    stop_streams();
+    check_channels_idle(1'b0);
+  endtask
+
+  task automatic test_stall2();
+    logic [31:0] pending;
+    longint release_sample;
+    int want [6];
+    int c;
+    int a;
+
+    load_case("stall2", 1'b1);
+    configure();
+    u_trace.ready_pct = 100;
+    start_streams(1'b0);
+    c = first_channel();
+    a = antenna_of[c];
+    pending = 32'(1) << c | 32'(1) << (8 + c);
+    if (nseg != 6 || frames[c] != 4 || settle[c] != 0 || c != 2)
+      fail($sformatf("stall2 needs six segments of 4 frames on channel 2, the case has %0d of %0d on channel %0d",
+                     nseg, frames[c], c));
+
+    // Segment 0's readout is held past the expiry of segment 1's first frame
+    // (output 960 of the segment) and released well before its second frame
+    // expires, so that segment 1 sums its last 3 frames.
+    stage = "stall in segment 0's readout";
+    wait_records(c, 1, 2 * seg_samples[c], "the readout of segment 0");
+    u_trace.stall = 1'b1;
+    expect_reg(ADDR_STATUS, pending, "STATUS while segment 0's readout is held");
+    release_sample = seg_samples[c] + (960 + 32) * decim[c];
+    wait_samples(a, release_sample, 2 * seg_samples[c], "the end of the first stall");
+    u_trace.stall = 1'b0;
+    wait_records(c, 2 * BINS, 2 * seg_samples[c], "segment 1 after the first stall");
+    expect_reg(channel_reg(c, OFFSET_DROPPED), 1, "DROPPED after segment 1");
+    expect_reg(channel_reg(c, OFFSET_LOST), 0, "LOST after segment 1");
+    expect_reg(channel_reg(c, OFFSET_CH_STATUS), 32'h5, "CH_STATUS after segment 1");
+
+    // Segment 2's readout is held until segment 3's last frame (outputs 768
+    // to 1279) has expired, so all four of its frames are dropped while no
+    // frame of it was taken, and the segment is lost. Segment 4's first frame
+    // is ready at the release and waits for the readout's last beat.
+    stage = "stall in segment 2's readout";
+    wait_records(c, 2 * BINS + 1, 2 * seg_samples[c], "the readout of segment 2");
+    u_trace.stall = 1'b1;
+    expect_reg(ADDR_STATUS, pending, "STATUS while segment 2's readout is held");
+    release_sample = 3 * seg_samples[c] + (768 + 960 + 64) * decim[c];
+    wait_samples(a, release_sample, 3 * seg_samples[c], "the end of the second stall");
+    u_trace.stall = 1'b0;
+
+    stage = "waiting for the stall2 segments";
+    wait_segments(stream_cycles(1'b0));
+    stop_streams();
+
+    want = '{4, 3, 4, 0, 4, 4};
+    for (int j = 0; j < nseg; j++) begin
+      if (want[j] == 0 && u_trace.arrival_cycle[c][j] >= 0)
+        fail($sformatf("segment %0d arrived with %0d frames, though all its frames expired",
+                       j, u_trace.arrival_frames[c][j]));
+      else if (want[j] != 0 && u_trace.arrival_frames[c][j] != want[j])
+        fail($sformatf("segment %0d summed %0d frames, expected %0d", j, u_trace.arrival_frames[c][j], want[j]));
+    end
+    expect_reg(ADDR_STATUS, 32'(mask), "STATUS (enabled, no readout pending)");
+    expect_reg(channel_reg(c, OFFSET_DROPPED), 5, "DROPPED after both stalls");
+    expect_reg(channel_reg(c, OFFSET_LOST), 1, "LOST after both stalls");
+    expect_reg(channel_reg(c, OFFSET_CH_STATUS), 32'hD, "CH_STATUS after both stalls");
+    check_losses(c, 1'b1);
+  endtask
+
+  // the window macro's contents, as the kit's behavioural model holds them
+  function automatic logic [15:0] window_garbage(input int n);
+    return 16'(n * 25173 + 13849) ^ 16'hA5C3;
+  endfunction
+
+  task automatic scramble_window();
+    for (int n = 0; n < 256; n++)
+      dut.u_sched.u_window.u_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[n] = window_garbage(n);
+  endtask
+
+  task automatic test_reset_window();
+    logic [31:0] data;
+    int segments;
+    int differ;
+    int c;
+
+    load_case("basic", 1'b0);
+    segments = nseg;
+    configure();
+    u_trace.ready_pct = 100;
+    start_streams(1'b0);
+    c = first_channel();
+    wait_records(c, BINS + 100, 4 * seg_samples[c], "the readout of segment 1");
+
+    // the macro is overwritten while rst_core_n is low
+    stage = "rst_core_n with the window overwritten";
+    rst_core_n = 1'b0;
+    u_trace.quiet = 1'b1;
+    stop_streams();
+    core_ticks(2);
+    scramble_window();
+    pclk_ticks(4);
+    rst_core_n = 1'b1;
+    pclk_ticks(8);
+    u_apb.align();
+
+    // a failed deposit would leave the window as loaded
+    stage = "window read back after the reset";
+    differ = 0;
+    for (int n = 0; n < 256; n++) begin
+      read_reg(ADDR_WINDOW + 12'(4 * n), data);
+      if (data !== {16'd0, window_garbage(n)})
+        fail($sformatf("window word %0d reads %08h after the deposit of %04h", n, data, window_garbage(n)));
+      if (window_garbage(n) != window[n]) differ++;
+    end
+    if (differ < 200) fail($sformatf("only %0d window words differ from the case", differ));
+
+    // without a reload the spectrum is wrong
+    stage = "segment 0 without a window reload";
+    limit_segments(1);
+    u_trace.restart();
+    u_trace.quiet = 1'b0;
+    u_trace.expect_wrong = 1'b1;
+    configure(1'b0);
+    start_streams(1'b0);
+    wait_segments(stream_cycles(1'b0));
+    stop_streams();
+    if (u_trace.wrong[c] != 1)
+      fail($sformatf("%0d of 1 segments differ from the case without a window reload", u_trace.wrong[c]));
+    write_reg(channel_reg(c, OFFSET_CTRL), ctrl[c] & ~32'h1);
+    core_ticks(3000);
+    expect_reg(ADDR_STATUS, 0, "STATUS after the run without a window reload");
+
+    // software reloads the window, and the case holds from sample 0
+    stage = "the case again after a window reload";
+    limit_segments(segments);
+    u_trace.restart();
+    u_trace.expect_wrong = 1'b0;
+    configure();
+    for (int n = 0; n < 256; n++)
+      expect_reg(ADDR_WINDOW + 12'(4 * n), {16'd0, window[n]}, $sformatf("window word %0d after the reload", n));
+    start_streams(1'b0);
+    wait_segments(stream_cycles(1'b0));
+    stop_streams();
+    check_channels_idle(1'b0);
+  endtask
+
+  // revision eco
+
+  // core-side moments of skips and of SKIP_COUNT accesses, used only to
+  // choose when an access starts; every result is checked at the ports
+  int skips_seen;
+  longint skip_cycle;
+  real skip_ns;
+  real skip_period_ns;
+  longint read_cycle;
+  real read_ns;
+  longint write_cycle;
+  real write_ns;
+
+  initial begin
+    skips_seen = 0;
+    skip_cycle = -1;
+    skip_ns = 0.0;
+    skip_period_ns = 0.0;
+    read_cycle = -1;
+    read_ns = 0.0;
+    write_cycle = -1;
+    write_ns = 0.0;
+  end
+
+  always @(posedge clk_core) begin
+    if (dut.u_regs.ovr_event != '0) begin
+      if (skips_seen > 0) skip_period_ns = $realtime - skip_ns;
+      skips_seen++;
+      skip_cycle = cycle();
+      skip_ns = $realtime;
+    end
+    if (dut.u_regs.load_rdata && dut.u_regs.reg_addr[11:2] == ADDR_SKIP_COUNT[11:2]) begin
+      read_cycle = cycle();
+      read_ns = $realtime;
+    end
+    if (dut.u_regs.reg_valid && dut.u_regs.reg_write && dut.u_regs.reg_addr[11:2] == ADDR_SKIP_COUNT[11:2]) begin
+      write_cycle = cycle();
+      write_ns = $realtime;
+    end
+  end
+
+  task automatic require_eco();
+    if (!eco) begin
+      fail({"run ", test, " tests the revision eco and needs +revision=eco"});
+      finish_run();
+    end
+  endtask
+
+  // SKIP_COUNT after each segment's last record, before the channel's next
+  // frame can reach the power stage (one channel only)
+  task automatic stream_counting_skips(input string name);
+    logic [31:0] data;
+    longint deadline;
+    int checked;
+    int c;
+
+    c = first_channel();
+    checked = 0;
+    deadline = cycle() + stream_cycles(1'b0);
+    while (!u_trace.done()) begin
+      if (cycle() > deadline) begin
+        fail($sformatf("watchdog: segments missing;%s", u_trace.progress()));
+        finish_run();
+      end
+      if (checked < nseg - 1 && u_trace.records[c] >= (checked + 1) * BINS) begin
+        read_reg(ADDR_SKIP_COUNT, data);
+        if (data !== skip_count_after(skipped_frames()))
+          fail($sformatf("SKIP_COUNT reads %08h after segment %0d of %s, %0d frames skipped so far",
+                         data, checked, name, skipped_frames()));
+        checked++;
+      end
+      @(posedge clk_core);
+    end
+    #1;
+  endtask
+
+  // Segment 0's readout is held until frames 0 and 1 of segment 1 both wait
+  // (outputs 767 to 959 of the segment), so that the skipped frame 0 and
+  // frame 1 go in consecutive slots, and frame 1 takes the flags of frame 0's
+  // last write directly.
+  task automatic test_eco_first();
+    int c;
+    int a;
+
+    require_eco();
+    load_case("eco_first", 1'b0);
+    configure();
+    u_trace.ready_pct = 100;
+    start_streams(1'b0);
+    c = first_channel();
+    a = antenna_of[c];
+
+    stage = "stall in segment 0's readout";
+    wait_records(c, 1, 2 * seg_samples[c], "the readout of segment 0");
+    u_trace.stall = 1'b1;
+    wait_samples(a, seg_samples[c] + 800 * decim[c], 2 * seg_samples[c], "the end of the stall");
+    u_trace.stall = 1'b0;
+
+    stage = "streaming eco_first";
+    stream_counting_skips("eco_first");
+    stop_streams();
+    check_channels_idle(1'b0);
+  endtask
+
+  // frames skipped in a segment as the case gives them
+  task automatic test_eco_case(input string name);
+    require_eco();
+    load_case(name, 1'b0);
+    configure();
+    u_trace.ready_pct = 100;
+    start_streams(1'b0);
+    stage = {"streaming ", name};
+    stream_counting_skips(name);
+    stop_streams();
+    check_channels_idle(1'b0);
+  endtask
+
+  task automatic test_eco_saturate();
+    logic [31:0] data;
+    logic [31:0] previous;
+    longint deadline;
+    int between;
+
+    require_eco();
+    load_case("eco_saturate", 1'b0);
+    configure();
+    u_trace.ready_pct = 100;
+    start_streams(1'b1);
+
+    // the count rises, then holds at 255
+    stage = "SKIP_COUNT while frames are skipped";
+    previous = 0;
+    between = 0;
+    deadline = cycle() + stream_cycles(1'b1);
+    while (!u_trace.done()) begin
+      if (cycle() > deadline) begin
+        fail($sformatf("watchdog: segments missing;%s", u_trace.progress()));
+        finish_run();
+      end
+      core_ticks(1500);
+      read_reg(ADDR_SKIP_COUNT, data);
+      if (data > 255 || data < previous)
+        fail($sformatf("SKIP_COUNT reads %08h after %08h", data, previous));
+      if (data > 0 && data < 255) between++;
+      previous = data;
+    end
+    if (between < 4) fail($sformatf("SKIP_COUNT read between 1 and 254 only %0d times", between));
+    stop_streams();
+    if (skipped_frames() <= 255) fail($sformatf("only %0d frames skipped, too few to saturate", skipped_frames()));
+    check_channels_idle(1'b0);
+
+    stage = "clearing SKIP_COUNT";
+    write_reg(ADDR_SKIP_COUNT, 32'hFFFF_FFFF);
+    expect_reg(ADDR_SKIP_COUNT, 0, "SKIP_COUNT after a write of ones");
+  endtask
+
+  // start an access so that the core side is expected to take it at time_ns
+  task automatic start_near(input real time_ns, input real lead_ns);
+    real start_ns;
+    start_ns = time_ns - lead_ns - PCLK_NS / 2.0;
+    if (start_ns > $realtime) #(start_ns - $realtime);
+  endtask
+
+  task automatic wait_skip(input int count, input string what);
+    longint deadline;
+    deadline = cycle() + 8000;
+    while (skips_seen < count) begin
+      if (cycle() > deadline) begin
+        fail($sformatf("watchdog: no skip while waiting for %s", what));
+        finish_run();
+      end
+      @(posedge clk_core);
+    end
+    #1;
+  endtask
+
+  // Reads and clearing writes of SKIP_COUNT aimed at the cycle of a skip.
+  // The single channel skips every frame, one every 2,048 cycles. Each try
+  // measures the access's lead from a first access of its kind, aims the
+  // next at the next skip, and reads the count afterwards.
+  task automatic test_eco_read();
+    logic [31:0] old_count;
+    logic [31:0] aimed_count;
+    logic [31:0] new_count;
+    real lead_ns;
+    real target_ns;
+    real late_ns [2];
+    longint skip_at;
+    longint access_at;
+    int placed [2][3];
+    int tries;
+    int seen;
+    bit write;
+
+    require_eco();
+    load_case("eco_read", 1'b0);
+    configure();
+    u_trace.ready_pct = 100;
+    start_streams(1'b0);
+
+    stage = "accesses in the cycle of a skip";
+    placed = '{'{0, 0, 0}, '{0, 0, 0}};
+    tries = 0;
+    late_ns = '{0.0, 0.0};
+    wait_skip(2, "the second skip");
+    while (skips_seen < frames[first_channel()] - 1) begin
+      seen = skips_seen;
+      write = tries[0];
+      tries++;
+
+      // First access of the kind, right after a skip. It starts from an idle
+      // bridge, as the aimed one will, because an access that follows another
+      // at once waits for the bridge's handshake to settle.
+      pclk_ticks(16);
+      if (write) begin
+        write_reg(ADDR_SKIP_COUNT, 32'hFFFF_FFFF);
+        lead_ns = write_ns - u_apb.last_start_ns;
+        read_reg(ADDR_SKIP_COUNT, old_count);
+        if (old_count !== 0) fail($sformatf("SKIP_COUNT reads %08h after a clearing write between skips", old_count));
+      end else begin
+        read_reg(ADDR_SKIP_COUNT, old_count);
+        lead_ns = read_ns - u_apb.last_start_ns;
+      end
+      if (skips_seen != seen) begin
+        fail("a skip came while the first access of a try was under way");
+        continue;
+      end
+
+      // the aimed access, earlier by half of how late the last of its kind was
+      target_ns = skip_ns + skip_period_ns - late_ns[write];
+      start_near(target_ns, lead_ns);
+      if (write) write_reg(ADDR_SKIP_COUNT, 32'h0000_0000);
+      else read_reg(ADDR_SKIP_COUNT, aimed_count);
+      access_at = write ? write_cycle : read_cycle;
+      wait_skip(seen + 1, "the aimed skip");
+      core_ticks(30);
+      skip_at = skip_cycle;
+      late_ns[write] += 0.5 * real'(access_at - skip_at) * period_ns;
+      read_reg(ADDR_SKIP_COUNT, new_count);
+      if (skips_seen != seen + 1) begin
+        fail($sformatf("%0d skips during a try, expected 1", skips_seen - seen));
+        continue;
+      end
+
+      // before or in the cycle of the skip the old value, after it the new one
+      placed[write][access_at < skip_at ? 0 : access_at == skip_at ? 1 : 2]++;
+      if (write) begin
+        if (new_count !== (access_at <= skip_at ? 32'd1 : 32'd0))
+          fail($sformatf("SKIP_COUNT reads %08h after a clearing write %0d cycles from a skip",
+                         new_count, access_at - skip_at));
+      end else begin
+        if (aimed_count !== (access_at <= skip_at ? old_count : old_count + 1))
+          fail($sformatf("SKIP_COUNT read %0d cycles from a skip returns %08h, %08h before it",
+                         access_at - skip_at, aimed_count, old_count));
+        if (new_count !== old_count + 1)
+          fail($sformatf("SKIP_COUNT reads %08h after a skip, %08h before it", new_count, old_count));
+      end
+    end
+    note($sformatf("%0d tries; reads %0d before, %0d in and %0d after the cycle of a skip; clearing writes %0d, %0d and %0d",
+                   tries, placed[0][0], placed[0][1], placed[0][2], placed[1][0], placed[1][1], placed[1][2]));
+    if (placed[0][1] < 2 || placed[1][1] < 2)
+      fail($sformatf("too few accesses in the cycle of a skip: %0d reads, %0d writes", placed[0][1], placed[1][1]));
+
+    stage = "waiting for eco_read's segment";
+    wait_segments(stream_cycles(1'b0));
+    stop_streams();
+    write_reg(ADDR_SKIP_COUNT, 32'h0);
+    check_channels_idle(1'b0, 1'b0, 0);
+  endtask
+
+  task automatic test_eco_reset();
+    logic [31:0] data;
+    longint deadline;
+    int c;
+
+    require_eco();
+    load_case("eco_reset", 1'b0);
+    configure();
+    u_trace.ready_pct = 100;
+    start_streams(1'b0);
+    c = first_channel();
+
+    // reset once a few frames are counted and more are on the way
+    stage = "SKIP_COUNT before rst_core_n";
+    deadline = cycle() + seg_samples[c];
+    data = 0;
+    while (data < 3) begin
+      if (cycle() > deadline) begin
+        fail($sformatf("SKIP_COUNT reads %0d after %0d cycles", data, seg_samples[c]));
+        finish_run();
+      end
+      core_ticks(200);
+      read_reg(ADDR_SKIP_COUNT, data);
+    end
+    if (data >= 2 * frames[c]) fail($sformatf("SKIP_COUNT reads %0d, the count is already complete", data));
+    note($sformatf("rst_core_n with SKIP_COUNT at %0d", data));
+
+    stage = "rst_core_n in mid-count";
+    rst_core_n = 1'b0;
+    u_trace.quiet = 1'b1;
+    stop_streams();
+    pclk_ticks(4);
+    rst_core_n = 1'b1;
+    pclk_ticks(8);
+    u_apb.align();
+    expect_reg(ADDR_SKIP_COUNT, 0, "SKIP_COUNT after rst_core_n");
+    core_ticks(3000);
+    expect_reg(ADDR_SKIP_COUNT, 0, "SKIP_COUNT 3,000 cycles after rst_core_n");
+
+    // the whole case again, counted from 0
+    stage = "eco_reset again after rst_core_n";
+    u_trace.restart();
+    u_trace.quiet = 1'b0;
+    configure();
+    start_streams(1'b0);
+    stream_counting_skips("eco_reset");
+    stop_streams();
+    check_channels_idle(1'b0);
   endtask
 
   // register map
@@ -1344,11 +1875,14 @@ module zsm_tb;
     nseg = 0;
     stage = "reset";
     if (!$value$plusargs("test=%s", test)) test = "";
+    if (!$value$plusargs("revision=%s", revision)) revision = "base";
+    eco = revision == "eco";
 
     case (test)
       "workload": watchdog_ns = 2.0e6;
       "decim": watchdog_ns = 3.0e6;
-      "overrange", "stall", "stall4": watchdog_ns = 1.5e6;
+      "overrange", "stall", "stall4", "stall2", "eco_four": watchdog_ns = 1.5e6;
+      "eco_saturate": watchdog_ns = 2.0e6;
       default: watchdog_ns = 1.0e6;
     endcase
 
@@ -1383,6 +1917,10 @@ module zsm_tb;
     ant_restart = 1'b0;
     pclk_ticks(8);
 
+    if (revision != "base" && revision != "eco") begin
+      fail({"unknown revision '", revision, "'"});
+      finish_run();
+    end
     case (test)
       "workload": test_workload();
       "decim": test_decim();
@@ -1396,6 +1934,18 @@ module zsm_tb;
       "reset_apb": test_reset_apb();
       "reset_min": test_reset_min();
       "restart": test_restart();
+      "reenable": test_reenable();
+      "stall2": test_stall2();
+      "reset_window": test_reset_window();
+      "eco_first": test_eco_first();
+      "eco_all": test_eco_case("eco_all");
+      "eco_four": begin
+        require_eco();
+        test_overrange("eco_four");
+      end
+      "eco_saturate": test_eco_saturate();
+      "eco_read": test_eco_read();
+      "eco_reset": test_eco_reset();
       default: fail({"unknown test '", test, "'"});
     endcase
     finish_run();

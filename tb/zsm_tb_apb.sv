@@ -19,6 +19,7 @@ module zsm_tb_apb (
   bit armed;
   int errors;
   int last_cycles;
+  real last_start_ns;
   longint edges;
 
   function automatic void fail(input string text);
@@ -53,6 +54,7 @@ module zsm_tb_apb (
                         output logic [31:0] rdata, output logic err, output logic served);
     int waited;
     align();
+    last_start_ns = $realtime;
     rdata = '0;
     err = 1'b0;
     served = 1'b0;
@@ -109,6 +111,7 @@ module zsm_tb_apb (
     armed = 1'b0;
     errors = 0;
     last_cycles = 0;
+    last_start_ns = 0.0;
     edges = 0;
     idle();
   end

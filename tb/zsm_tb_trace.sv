@@ -27,6 +27,7 @@ module zsm_tb_trace (
   int entries [CHANNELS];
   int expected [CHANNELS];
   bit drops_allowed;
+  bit expect_wrong;
 
   // sink controls
   bit armed;
@@ -40,6 +41,7 @@ module zsm_tb_trace (
   int skipped [CHANNELS];
   int missing_frames [CHANNELS];
   int short_segments [CHANNELS];
+  int wrong [CHANNELS];
   int records [CHANNELS];
   longint first_skip_cycle [CHANNELS];
   longint arrival_cycle [CHANNELS][SEG_MAX];
@@ -80,6 +82,7 @@ module zsm_tb_trace (
     for (int i = 0; i < CHANNELS * SEG_MAX; i++) ovr_mem[i] = '1;
     nseg = 0;
     drops_allowed = 1'b0;
+    expect_wrong = 1'b0;
     for (int c = 0; c < CHANNELS; c++) begin
       enabled[c] = 1'b0;
       frames[c] = 1;
@@ -163,6 +166,7 @@ module zsm_tb_trace (
       skipped[c] = 0;
       missing_frames[c] = 0;
       short_segments[c] = 0;
+      wrong[c] = 0;
       records[c] = 0;
       first_skip_cycle[c] = -1;
       for (int j = 0; j < SEG_MAX; j++) begin
@@ -216,11 +220,17 @@ module zsm_tb_trace (
     return int'(block[0][56:48]);
   endfunction
 
+  // without drops the case's own record holds, whose frame count is short by
+  // the frames that the revision eco skips
   function automatic bit fits(input int c, input int j);
     int count;
+    if (!drops_allowed) begin
+      for (int b = 0; b < BINS; b++)
+        if (block[b] !== seg_mem[c * SEG_WORDS + j * BINS + b]) return 1'b0;
+      return 1'b1;
+    end
     count = block_frames();
     if (count < 1 || count > frames[c]) return 1'b0;
-    if (count < frames[c] && !drops_allowed) return 1'b0;
     for (int b = 0; b < BINS; b++)
       if (block[b] !== expected_record(c, j, b, count)) return 1'b0;
     return 1'b1;
@@ -302,6 +312,17 @@ module zsm_tb_trace (
         return;
       end
       check_extra(c, j);
+      accept(c, j);
+      return;
+    end
+
+    // a run on a window that software has not reloaded must not match
+    if (expect_wrong) begin
+      if (block[0][63:48] !== seg_mem[c * SEG_WORDS + j * BINS][63:48])
+        fail($sformatf("channel %0d segment %0d: header %s, expected %s", c, j, describe(block[0]),
+                       describe(seg_mem[c * SEG_WORDS + j * BINS])));
+      if (fits(c, j)) fail($sformatf("channel %0d segment %0d matches the case without a window reload", c, j));
+      else wrong[c]++;
       accept(c, j);
       return;
     end
