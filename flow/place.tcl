@@ -7,6 +7,18 @@ load_timing
 # a buffer at every switching port, so that no port meets logic directly
 buffer_ports
 
+# buffer_ports leaves the reset inputs out, so each gets a buffer by name, kept
+# through the later repairs
+foreach port $reset_ports {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set box [$bterm getBBox]
+  set place [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  set buffer [insert_buffer -net [get_nets $port] -buffer_cell $reset_port_buffer -location $place \
+    -buffer_name ${port}_port_buf -net_name ${port}_buffered]
+  [[ord::get_db_block] findInst [get_full_name $buffer]] setDoNotTouch 1
+  puts "place: $port buffered by [get_full_name $buffer]"
+}
+
 # slew, capacitance and fanout limits, long nets buffered
 estimate_parasitics -placement
 repair_design

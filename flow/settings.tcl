@@ -105,6 +105,10 @@ set place_pad_right 1
 # congestion at placement
 set route_layer_adjustment 0.3
 
+# port buffers
+set reset_ports {rst_core_n presetn}
+set reset_port_buffer sg13g2_buf_2
+
 # timing after placement
 set func_case_analysis {scan_en 0 test_mode 0}
 
@@ -112,6 +116,10 @@ set func_case_analysis {scan_en 0 test_mode 0}
 set fast_libs [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach master $macro_masters {
   lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+set typ_libs [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+foreach master $macro_masters {
+  lappend typ_libs $sram_dir/lib/${master}_typ_1p20V_25C.lib
 }
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -121,16 +129,27 @@ set placed_slack_limit -0.385
 
 # clock trees
 set clock_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_root_buffer sg13g2_buf_16
+set clock_tree_buffer sg13g2_buf_16
+set clock_tile_buffer sg13g2_buf_16
+set clock_repeater_pitch 1200.0
+set clock_pad_buffer sg13g2_buf_2
+set clock_pad_step 0.08
+set clock_pad_rounds 16
+set clock_pad_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_leaf_fanout 8
 set clock_max_skew 0.2
 set macro_clock_pins {A_CLK B_CLK}
 set macro_capture_register rd_data_q
 set macro_clock_lead {0.3 0.5}
+set macro_clock_lead_fast {0.1 0.3}
+# the tree aims low in the window, since routing lengthens the leads by up to 0.1 ns
+set macro_clock_lead_tree {0.33 0.43}
+# register arrival spread and latest arrival, by corner, measured on the final layout
+set clock_spread_limit {slow {clk_core 0.35 pclk 0.10} fast {clk_core 0.20 pclk 0.05}}
+set clock_insertion_limit {slow {clk_core 3.4 pclk 1.3} fast {clk_core 1.5 pclk 0.6}}
 set macro_clock_buffer sg13g2_buf_8
-# first guesses of the buffer's delay and of the wire delay per micron from the tap, at the slow corner
+# first guess of the macro buffer's delay at the slow corner
 set macro_buffer_delay 0.1
-set macro_wire_delay 0.0003
 set spare_leaf_modules {u_power u_regs}
 set spare_leaf_slots 3
 set spare_leaf_name clk_core_spare_leaf
@@ -152,18 +171,6 @@ set grt_cap_margin 20
 # detailed route
 set route_end_iteration 64
 
-# macro leads on extracted wires, trimmed into the window less the guard at each end
-set macro_lead_rounds 3
-set macro_lead_guard 0.05
-set macro_delay_buffer sg13g2_buf_1
-set macro_delay_limit 2
-# a new tap lies this close to the first cell of the chain, costs as much as 0.1 ns of lead error plus
-# a nanosecond per 2 mm of distance, and may delay its other loads by this much at most
-set macro_retap_radius 300.0
-set macro_retap_trials 6
-set macro_retap_cost 200.0
-set macro_tap_shift 0.02
-
 # timing repair on extracted wires after routing; the new wires are estimates
 set eco_rounds 2
 set eco_setup_margin 0.05
@@ -173,4 +180,4 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # extraction, with the capacitance spread that sign-off gives the kit's nominal rules
 set extraction_rules $platform_dir/rcx_patterns.rules
-set corner_capacitance {slow 1.12 fast 0.88}
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
