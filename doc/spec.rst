@@ -566,7 +566,104 @@ Power grid
 The grid has Metal1 rails, vertical TopMetal1 straps with via stacks down to
 the rails, and horizontal Metal5 straps over the macros only, across their
 Metal4 supply pins. TopMetal2 carries nothing of the block. The static drop
-must stay within 2.5% on each rail.
+must stay within 2.5% on each rail, 30 mV at 1.2 V, and that limit is shared
+with the chip's own grid above the block.
+
+The sizes follow from the current. At the workload the block draws about
+180 mW, 150 mA at 1.2 V, or 23 mA/mm2 over its 6.5 mm2, of which the macros
+take about a seventh. The straps are the block's supply pins, so the chip's
+TopMetal2 feeds every strap along its length.
+
+============================  ========  ======================================
+Item                          Size      Reason
+============================  ========  ======================================
+TopMetal1 strap width         3.0 um    about 80 straps per net carry 1.9 mA
+                                        each, against 45 mA (15 mA/um); the
+                                        width leaves room for the via arrays
+TopMetal1 strap pitch         36 um     every piece of Metal1 rail between
+                                        macros crosses a strap of each net
+Metal1 rail                   0.44 um   a rail carries the cells of at most
+                                        18 um of its row, a few uA against
+                                        0.44 mA (1 mA/um)
+Metal5 macro straps           2.0 um,   cross every VDD!, VDDARRAY! and VSS!
+                              40 um     pin of each macro, including the
+                                        64x64's 19 um array pins
+============================  ========  ======================================
+
+The drop these sizes give is small. A rail fed from straps 36 um apart, with
+0.31 ohm/um (0.135 ohm/sq at 0.44 um) and the average 86 nA per um of row,
+drops 86 nA x 36^2 / 8 x 0.31 = 4 uV between straps; a TopMetal1 strap
+(0.021 ohm/sq, 7 mohm/um) fed by the chip every 200 um or closer drops under
+0.1 mV. Even at ten times the average density near the FFT, the block's own
+drop stays below 0.2%, which leaves almost all of the 2.5% to the chip. The
+drop that sign-off measures on the layout is in the run records.
+
+Clock tree
+----------
+
+clk_core enters at the middle of the west edge and reaches about 22,500
+flip-flops, 374 clock gates and the 20 macros. A root buffer beside the pin
+drives a trunk to the core's centre, and from there an H-tree of four levels
+(west and east, then north and south, twice) reaches the roots of a 4 x 4 grid
+of tiles, each about 726 x 553 um. Every branch of one level has the same
+length and the same cells (sg13g2_buf_16, with a repeater wherever a branch is
+longer than 1,200 um), so the tile roots are balanced by construction, apart
+from short detours where a node would fall on a macro. The tiles follow the
+floorplan: the west column holds the antenna capture and the channels'
+filter chains, the second the frame-buffer column and the channels' spread,
+the third the window, the FFT and the max-hold banks, and the east column the
+power stage, the average banks, the readout and the register block. Rows are
+numbered from the south, so channel 0 lies in row 3.
+
+Below each tile root the tree builder makes the leaves with a skew limit of
+0.2 ns: first the trees behind every clock gate, then each tile's own tree,
+which balances its free branches against the gates' trees. A tile whose
+registers are mostly ungated (the average banks' corner, for example) would
+then arrive up to 0.8 ns ahead of one with deep gated trees, so each tile root
+is followed by a chain of buffers that delays the tile until its registers'
+median arrival lies within 0.08 ns of the latest tile's. The last buffer of
+each chain is sized to bring the tile closest to that median.
+
+pclk enters at the middle of the north edge and reaches 88 flip-flops and 2
+clock gates of the APB slave and the bridge, by a tree of the tree builder
+from the pin.
+
+Each macro's clock pins are driven by a buffer of their own at the pins.
+The macro's capture flip-flops (``rd_data_q``) belong to the macro's tile,
+and the buffer is fed from the net of that tile's tree above them whose
+arrival gives the lead closest to 0.38 ns, or from an earlier point of the
+tile's delay chain where even the tile root gives too short a lead. The
+buffer's strength, and delay buffers ahead of it where the lead is still too
+long, then trim the lead to 0.33 to 0.43 ns, low in the window below,
+because the routed wires lengthen it by up to 0.1 ns. Because macro and captures
+share the tree above the feed, later changes above it move both alike.
+
+One ungated leaf of clk_core between the power stage and the register block
+keeps at least 3 of its 8 slots free. It is named ``clk_core_spare_leaf``
+and kept from repair, for the flip-flops of revision zsm_eco.
+
+The budgets below hold at the final layout, with extracted wires, in both
+modes. Register spread is the latest less the earliest late arrival at the
+flip-flops' clock pins. A path between two tiles shares the trunk and the
+H-tree down to their common node, and the 5% OCV derate acts on the rest,
+10% of it between a late launch and an early capture. With 3.4 ns of
+insertion, about 1.1 ns of it in the trunk, that costs at most 0.23 ns, as
+much as the setup uncertainty. Spread adds directly to a path's need, so it
+is held to 0.35 ns, 4.5% of the period, and the two together leave 6.8 ns
+for logic at the slow corner. At the fast corner both scale with the cell
+delays, to about 45%.
+
+=============================  ===========  ===========
+Figure                         Slow corner  Fast corner
+=============================  ===========  ===========
+clk_core register spread       0.35 ns      0.20 ns
+clk_core latest arrival        3.4 ns       1.5 ns
+pclk register spread           0.10 ns      0.05 ns
+pclk latest arrival            1.3 ns       0.6 ns
+Macro lead over its captures   0.3-0.5 ns   0.1-0.3 ns
+=============================  ===========  ===========
+
+Useful skew is not used anywhere, except the macros' leads.
 
 Macro timing
 ------------

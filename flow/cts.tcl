@@ -60,8 +60,156 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $macro_clocks] macros taken off the tree"
 
+# upper levels of clk_core
+# A trunk runs from the west pin to the core's centre, and an H-tree of four levels feeds the roots of a
+# 4 x 4 grid of tiles from there. Every branch of one level has the same length and the same repeaters,
+# so the tile roots are balanced by construction, and the tree builder makes only the leaves below them.
+set core [$block getCoreArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+
+# a point inside a macro or its halo moves to the nearest free edge
+proc free_point {x y} {
+  foreach inst [macro_insts] {
+    set box [$inst getBBox]
+    set x0 [expr {[microns [$box xMin]] - $::macro_halo - 2.0}]
+    set y0 [expr {[microns [$box yMin]] - $::macro_halo - 2.0}]
+    set x1 [expr {[microns [$box xMax]] + $::macro_halo + 2.0}]
+    set y1 [expr {[microns [$box yMax]] + $::macro_halo + 2.0}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] -> x y
+    }
+  }
+  return [list $x $y]
+}
+
+proc clock_cell {name master place input} {
+  set block [ord::get_db_block]
+  lassign [free_point {*}$place] x y
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {[dbu $x] - $width / 2}] [dbu $y]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+  $inst setDoNotTouch 1
+  lappend ::clock_structure $inst
+  return $net
+}
+
+# a straight branch with repeaters at most the pitch apart, ending in a buffer at the far point
+proc clock_branch {name input from to master} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / $::clock_repeater_pitch - 1e-6)))}]
+  set net $input
+  for {set step 1} {$step < $count} {incr step} {
+    set share [expr {double($step) / $count}]
+    set place [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+    set net [clock_cell ${name}_repeater$step $::clock_tree_buffer $place $net]
+  }
+  return [clock_cell $name $master $to $net]
+}
+
+set clock_structure {}
+set root_net [port_net clk_core]
+set root_pin [[lindex [$root_net getBTerms] 0] getBBox]
+set root_place [list [expr {$core_x0 + 5.0}] [microns [expr {([$root_pin yMin] + [$root_pin yMax]) / 2}]]]
+set core_loads [lsearch -all -inline -not [$root_net getITerms] NULL]
+set centre [list [expr {$core_x0 + $core_width / 2}] [expr {$core_y0 + $core_height / 2}]]
+set root [clock_cell clk_core_root $clock_tree_buffer $root_place $root_net]
+set nodes [list [list [clock_branch clk_core_trunk $root $root_place $centre $clock_tree_buffer] $centre]]
+
+# each level halves the span across one axis, west-east first
+set spans [list [list [expr {$core_width / 4}] 0] [list 0 [expr {$core_height / 4}]] \
+  [list [expr {$core_width / 8}] 0] [list 0 [expr {$core_height / 8}]]]
+set level 0
+foreach span $spans {
+  incr level
+  lassign $span dx dy
+  set master [expr {$level == [llength $spans] ? $clock_tile_buffer : $clock_tree_buffer}]
+  set next {}
+  set index 0
+  foreach node $nodes {
+    lassign $node net place
+    lassign $place x y
+    foreach side {-1 1} {
+      set to [list [expr {$x + $side * $dx}] [expr {$y + $side * $dy}]]
+      lappend next [list [clock_branch clk_core_h${level}_$index $net $place $to $master] $to]
+      incr index
+    }
+  }
+  set nodes $next
+}
+
+# tile roots by column and row from the south-west
+set tile_nets {}
+foreach node $nodes {
+  lassign $node net place
+  lassign $place x y
+  set column [expr {int(($x - $core_x0) / ($core_width / 4))}]
+  set row [expr {int(($y - $core_y0) / ($core_height / 4))}]
+  dict set tile_nets $column,$row $net
+}
+puts "cts: clk_core trunk and H-tree, [llength $clock_structure] buffers, [dict size $tile_nets] tile roots"
+
+proc tile_of {place} {
+  lassign $place x y
+  set column [expr {min(3, max(0, int(($x - $::core_x0) / ($::core_width / 4))))}]
+  set row [expr {min(3, max(0, int(($y - $::core_y0) / ($::core_height / 4))))}]
+  return $column,$row
+}
+
+# every sink of the port goes to the root of its tile, a macro's capture flip-flops to the macro's
+set capture_tiles {}
+dict for {inst iterms} $macro_clocks {
+  dict set capture_tiles [regsub {\.[^.]+$} [plain_name $inst] {}] [tile_of [center [lindex $iterms 0]]]
+}
+set moved 0
+foreach iterm $core_loads {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set tile [tile_of [center $inst]]
+  if {[regexp "^(.*)\\.$macro_capture_register\\\[" [plain_name $inst] -> wrapper] && [dict exists $capture_tiles $wrapper]} {
+    set tile [dict get $capture_tiles $wrapper]
+  }
+  $iterm disconnect
+  $iterm connect [dict get $tile_nets $tile]
+  incr moved
+}
+puts "cts: $moved sinks of clk_core moved to their tile roots"
+detailed_placement
+foreach inst $clock_structure {
+  $inst setPlacementStatus FIRM
+}
+
+# leaves
+# The trees behind the clock gates come first, so that the tiles' trees, built next, see how long each
+# gate's own tree is and balance it against their free branches.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $clock_cells} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -root_buf $clock_tile_buffer \
+  -sink_clustering_size $clock_leaf_fanout {*}$clock_tree_options
+set leaf_nets [lmap net [dict values $tile_nets] {$net getName}]
+lappend leaf_nets pclk
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $leaf_nets -buf_list $clock_buffers -root_buf $clock_tile_buffer \
   -sink_clustering_size $clock_leaf_fanout {*}$clock_tree_options
 estimate_parasitics -placement
 
@@ -162,18 +310,11 @@ puts [format "cts: spare leaf %s (%s) renamed %s, at %.1f %.1f um, %d of %d sink
 $spare_buffer rename $spare_leaf_name
 $spare_buffer setDoNotTouch 1
 
-# capture flip-flops of each macro, by the register name inside its wrapper, and the tree nets above them
+# capture flip-flops of each macro, by the register name inside its wrapper
 set captures {}
-set capture_trunks {}
 foreach inst [$block getInsts] {
   if {[regexp "^(.*)\\.$macro_capture_register\\\[\[0-9\]+\\\]" [plain_name $inst] -> wrapper]} {
-    set iterm [$inst findITerm CLK]
-    dict lappend captures $wrapper $iterm
-    set net [$iterm getNet]
-    while {[set driver [$net getFirstOutput]] ne "NULL" && [[[$driver getInst] getMaster] getName] in $clock_buffers} {
-      dict set capture_trunks $wrapper $net 1
-      set net [[[$driver getInst] findITerm A] getNet]
-    }
+    dict lappend captures $wrapper [$inst findITerm CLK]
   }
 }
 
@@ -190,116 +331,230 @@ proc capture_arrival {inst} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# taps: ungated tree nets of the macro's clock, the spare leaf left out
-set tap_nets {}
-foreach port [lsort -unique [dict values $macro_roots]] {
-  foreach net [tree_nets $port] {
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && $net ne $spare_net} {
-      dict set tap_nets $port $net [center [$driver getInst]]
-    }
-  }
-}
-
-# A tap's macro arrival is foretold as its own arrival plus the buffer and a wire delay per micron,
-# which each round measures again for every macro, since a long way to the tap costs more than the buffer.
-# Nets above the capture flip-flops come first: the lead then rests on a few cells of their own branch.
-set lead_aim [expr {([lindex $macro_clock_lead 0] + [lindex $macro_clock_lead 1]) / 2}]
-
-proc choose_tap {inst rate} {
-  set capture [capture_arrival $inst]
-  set trunks [dict get $::capture_trunks [regsub {\.[^.]+$} [plain_name $inst] {}]]
-  set place [center [lindex [dict get $::macro_clocks $inst] 0]]
-  lassign $::macro_clock_lead low high
-  set best {}
-  dict for {net location} [dict get $::tap_nets [dict get $::macro_roots $inst]] {
-    if {[llength [loads $net]] >= $::clock_leaf_fanout} {
-      continue
-    }
-    set gap [distance $location $place]
-    set lead [expr {$capture - [late_arrival [$net getFirstOutput]] - $::macro_buffer_delay - $rate * $gap}]
-    set cost [expr {abs($lead - $::lead_aim) * 2000.0 + $gap}]
-    if {![dict exists $trunks $net]} {
-      set cost [expr {$cost + 1000.0}]
-    }
-    if {$lead < $low + 0.05 || $lead > $high - 0.05} {
-      set cost [expr {$cost + 1e6}]
-    }
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $net]
-    }
-  }
-  if {$best eq ""} {
-    error "no tree net with a free slot for [plain_name $inst]"
-  }
-  return [lindex $best 1]
-}
-
 proc macro_lead {inst} {
   return [expr {[capture_arrival $inst] - [late_arrival [lindex [dict get $::macro_clocks $inst] 0]]}]
 }
 
-proc connect_tap {inst net} {
-  set buffer [dict get $::macro_buffers $inst]
-  set input [$buffer findITerm A]
-  $buffer setDoNotTouch 0
-  if {[$input getNet] ne "NULL"} {
-    $input disconnect
+# macro clocks
+# Each macro's clock pins hang from a buffer of their own, fed from the tree net above its capture
+# flip-flops that lies closest to the lead's centre ahead of them. Macro and captures then share the
+# branch down to that net, so later changes to the tree above it move both alike.
+set lead_aim [expr {([lindex $macro_clock_lead_tree 0] + [lindex $macro_clock_lead_tree 1]) / 2}]
+
+proc capture_branch {inst} {
+  set wrapper [regsub {\.[^.]+$} [plain_name $inst] {}]
+  set common {}
+  foreach iterm [dict get $::captures $wrapper] {
+    set chain {}
+    set net [$iterm getNet]
+    while {1} {
+      lappend chain $net
+      set driver [$net getFirstOutput]
+      if {$net in [dict values $::tile_nets] || $driver eq "NULL"
+          || [[[$driver getInst] getMaster] getName] ni $::clock_buffers} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$common eq ""} {
+      set common $chain
+    } else {
+      set common [lmap net $common {expr {$net in $chain ? $net : [continue]}}]
+    }
   }
-  $input connect $net
-  $buffer setDoNotTouch 1
+  return $common
 }
 
-# each macro gets a buffer of its own by its clock pins
 set index 0
 set macro_buffers {}
 dict for {inst iterms} $macro_clocks {
   set place [center [lindex $iterms 0]]
+  if {[dict get $macro_roots $inst] eq "clk_core"} {
+    set capture [capture_arrival $inst]
+    set feed {}
+    foreach net [capture_branch $inst] {
+      if {[$net getFirstOutput] eq "NULL" || [llength [loads $net]] >= $clock_leaf_fanout} {
+        continue
+      }
+      set error [expr {abs($capture - [late_arrival [$net getFirstOutput]] - $macro_buffer_delay - $lead_aim)}]
+      if {$feed eq "" || $error < [lindex $feed 0]} {
+        set feed [list $error $net]
+      }
+    }
+    if {$feed eq ""} {
+      error "no tree net with a free slot above the captures of [plain_name $inst]"
+    }
+    set feed [lindex $feed 1]
+  } else {
+    set feed [port_net [dict get $macro_roots $inst]]
+  }
   set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
   set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] clkbuf_macro_$index]
   $buffer setLocation [dbu [lindex $place 0]] [dbu [lindex $place 1]]
   $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm X] connect $net
+  $buffer setDoNotTouch 1
   foreach iterm $iterms {
     $iterm connect $net
   }
   dict set macro_buffers $inst $buffer
-  connect_tap $inst [choose_tap $inst $macro_wire_delay]
+  puts "cts: [plain_name $inst] fed from [$feed getName]"
   incr index
 }
 detailed_placement
 estimate_parasitics -placement
 
-# taps whose lead is outside the inner band are chosen again with the wire delay measured, a few rounds at most
-proc tune_macro_taps {} {
-  lassign $::macro_clock_lead low high
-  for {set round 1} {$round <= 4} {incr round} {
-    set moved 0
-    dict for {inst buffer} $::macro_buffers {
-      set lead [macro_lead $inst]
-      if {$lead >= $low + 0.05 && $lead <= $high - 0.05} {
-        continue
-      }
-      set tap [[$buffer findITerm A] getNet]
-      set delay [expr {[late_arrival [lindex [dict get $::macro_clocks $inst] 0]] - [late_arrival [$tap getFirstOutput]]}]
-      set gap [distance [dict get $::tap_nets [dict get $::macro_roots $inst] $tap] \
-        [center [lindex [dict get $::macro_clocks $inst] 0]]]
-      set rate [expr {max(0.0, $delay - $::macro_buffer_delay) / max($gap, 10.0)}]
-      set next [choose_tap $inst $rate]
-      if {$next ne $tap} {
-        connect_tap $inst $next
-        incr moved
+# tile delays
+# A tile whose registers all hang from free branches comes out of the tree builder up to 0.8 ns ahead of
+# one with deep gated trees. Each tile root is delayed by buffers behind it until its registers' median
+# arrival is within a step of the latest tile's.
+proc tile_registers {net} {
+  set queue [list $net]
+  set pins {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [loads $net] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master getName] in $::clock_buffers} {
+        lappend queue [[[$iterm getInst] findITerm X] getNet]
+      } elseif {[$master getName] in $::clock_cells} {
+        lappend queue [[[$iterm getInst] findITerm GCLK] getNet]
+      } elseif {![$master isBlock]} {
+        lappend pins [get_pins [$iterm getName]]
       }
     }
-    puts "cts: macro tap round $round moved $moved"
-    if {$moved == 0} {
-      return
+  }
+  return $pins
+}
+
+proc median_arrival {pins} {
+  set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+foreach {port value} $func_case_analysis {
+  set_case_analysis $value [get_ports $port]
+}
+set tile_pins {}
+dict for {tile net} $tile_nets {
+  dict set tile_pins $tile [tile_registers $net]
+}
+set medians {}
+dict for {tile pins} $tile_pins {
+  dict set medians $tile [median_arrival $pins]
+}
+set target [tcl::mathfunc::max {*}[dict values $medians]]
+set pad_count 0
+for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
+  set padded 0
+  dict for {tile median} $medians {
+    if {$median > $target - $clock_pad_step} {
+      continue
+    }
+    set net [dict get $tile_nets $tile]
+    set driver [[$net getFirstOutput] getInst]
+    set name clk_core_tile_[string map {, _} $tile]_pad[incr pad_count]
+    set kept [lmap iterm [$net getITerms] {
+      expr {[[$iterm getInst] isDoNotTouch] ? [$iterm getInst] : [continue]}
+    }]
+    foreach inst $kept {
+      $inst setDoNotTouch 0
+    }
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $clock_pad_buffer \
+      -location [center $driver] -buffer_name $name -net_name clknet_$name]
+    foreach inst $kept {
+      $inst setDoNotTouch 1
+    }
+    set inst [$block findInst [get_full_name $buffer]]
+    $inst setDoNotTouch 1
+    lappend clock_structure $inst
+    dict set tile_nets $tile [[$inst findITerm X] getNet]
+    incr padded
+  }
+  puts [format "cts: tile round %d, %d tiles delayed towards %.3f ns" $round $padded $target]
+  if {$padded == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  dict for {tile pins} $tile_pins {
+    dict set medians $tile [median_arrival $pins]
+  }
+}
+dict for {tile pins} $tile_pins {
+  puts [format "cts: tile %s, %d registers, median %.3f ns" $tile [llength $pins] [median_arrival $pins]]
+}
+# the last buffer of each chain is sized to bring the tile closest to the target
+set last_pads {}
+foreach inst $clock_structure {
+  if {[regexp {^clk_core_tile_([0-9]+)_([0-9]+)_pad([0-9]+)$} [$inst getName] -> column row index]} {
+    if {![dict exists $last_pads $column,$row] || $index > [lindex [dict get $last_pads $column,$row] 0]} {
+      dict set last_pads $column,$row [list $index $inst]
+    }
+  }
+}
+set trials {}
+foreach master $clock_pad_sizes {
+  dict for {tile entry} $last_pads {
+    set inst [lindex $entry 1]
+    $inst setDoNotTouch 0
+    $inst swapMaster [$db findMaster $master]
+    $inst setDoNotTouch 1
+  }
+  estimate_parasitics -placement
+  dict for {tile entry} $last_pads {
+    dict set trials $tile $master [expr {abs([median_arrival [dict get $tile_pins $tile]] - $target)}]
+  }
+}
+dict for {tile entry} $last_pads {
+  set best [lindex [lsort -real -stride 2 -index 1 [dict get $trials $tile]] 0]
+  set inst [lindex $entry 1]
+  $inst setDoNotTouch 0
+  $inst swapMaster [$db findMaster $best]
+  $inst setDoNotTouch 1
+}
+detailed_placement
+estimate_parasitics -placement
+dict for {tile pins} $tile_pins {
+  puts [format "cts: tile %s, %d registers, median %.3f ns" $tile [llength $pins] [median_arrival $pins]]
+}
+foreach {port value} $func_case_analysis {
+  unset_case_analysis [get_ports $port]
+}
+
+# a macro whose lead stays short with its strongest buffer moves up its tile's delay chain
+proc raise_macro_feeds {} {
+  lassign $::macro_clock_lead_tree low high
+  foreach {port value} $::func_case_analysis {
+    set_case_analysis $value [get_ports $port]
+  }
+  for {set round 1} {$round <= 4} {incr round} {
+    set raised 0
+    dict for {inst buffer} $::macro_buffers {
+      set input [$buffer findITerm A]
+      set feed [$input getNet]
+      set driver [[$feed getFirstOutput] getInst]
+      if {[macro_lead $inst] >= $low || ![string match clk_core_tile_*_pad* [$driver getName]]} {
+        continue
+      }
+      $buffer setDoNotTouch 0
+      $input disconnect
+      $input connect [[$driver findITerm A] getNet]
+      $buffer setDoNotTouch 1
+      puts "cts: [plain_name $inst] fed from [[[$driver findITerm A] getNet] getName]"
+      incr raised
+    }
+    if {$raised == 0} {
+      break
     }
     estimate_parasitics -placement
   }
+  foreach {port value} $::func_case_analysis {
+    unset_case_analysis [get_ports $port]
+  }
 }
-
-tune_macro_taps
 
 # a lead still too long with the weakest buffer gets one more buffer ahead of it
 proc add_macro_delay {inst buffer} {
@@ -323,23 +578,47 @@ proc add_macro_delay {inst buffer} {
 }
 set macro_delay_count 0
 
+# a lead still too short with the strongest buffer loses a delay buffer ahead of it
+proc remove_macro_delay {inst buffer} {
+  set input [$buffer findITerm A]
+  set delay [[[$input getNet] getFirstOutput] getInst]
+  if {![string match [$buffer getName]_delay* [$delay getName]]} {
+    return 0
+  }
+  set net [$input getNet]
+  set feed [[$delay findITerm A] getNet]
+  $buffer setDoNotTouch 0
+  $input disconnect
+  $input connect $feed
+  $buffer setDoNotTouch 1
+  set name [$delay getName]
+  $delay setDoNotTouch 0
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $net
+  puts "cts: [plain_name $inst] loses $name"
+  return 1
+}
+
 # a lead that the taps leave outside the window is trimmed by the strength of the macro's own buffer
 proc size_macro_buffers {} {
-  lassign $::macro_clock_lead low high
+  lassign $::macro_clock_lead_tree low high
   set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-  for {set round 1} {$round <= 6} {incr round} {
+  for {set round 1} {$round <= 10} {incr round} {
     set resized 0
     dict for {inst buffer} $::macro_buffers {
       set lead [macro_lead $inst]
       set index [lsearch -exact $sizes [[$buffer getMaster] getName]]
-      if {$lead > $high - 0.03 && $index == 0} {
+      if {$lead > $high && $index == 0} {
         add_macro_delay $inst $buffer
         incr resized
         continue
-      } elseif {$lead > $high - 0.03 && $index > 0} {
+      } elseif {$lead > $high && $index > 0} {
         incr index -1
-      } elseif {$lead < $low + 0.03 && $index < [llength $sizes] - 1} {
+      } elseif {$lead < $low && $index < [llength $sizes] - 1} {
         incr index
+      } elseif {$lead < $low && [remove_macro_delay $inst $buffer]} {
+        incr resized
+        continue
       } else {
         continue
       }
@@ -359,12 +638,10 @@ proc size_macro_buffers {} {
 }
 
 # the lead is judged in the functional mode, where scan_en closes the gates' test path
-proc tune_macro_taps_func {{move_taps 1}} {
+proc trim_macro_leads {} {
+  raise_macro_feeds
   foreach {port value} $::func_case_analysis {
     set_case_analysis $value [get_ports $port]
-  }
-  if {$move_taps} {
-    tune_macro_taps
   }
   size_macro_buffers
   foreach {port value} $::func_case_analysis {
@@ -383,7 +660,7 @@ proc count_cells {} {
 }
 
 repair_timing -setup -setup_margin $setup_margin
-tune_macro_taps_func
+trim_macro_leads
 set macro_clock_names {}
 dict for {inst iterms} $macro_clocks {
   foreach iterm $iterms {
@@ -399,8 +676,8 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
-# after hold repair only the buffers are resized, since a new tap would undo the repair's balance
-tune_macro_taps_func 0
+# after hold repair the buffers are sized again
+trim_macro_leads
 
 write_stage cts
 

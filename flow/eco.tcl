@@ -59,7 +59,9 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 foreach {layer adjustment} $grt_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-for {set round 1} {$round <= $eco_rounds} {incr round} {
+# rounds go on past eco_rounds, two at most, while a miss remains
+set round_limit [expr {$eco_rounds + 2}]
+for {set round 1} {$round <= $round_limit} {incr round} {
   read_extracted $dir {slow fast}
   if {[report_slack $round]} {
     break
@@ -90,7 +92,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 check_driven_outputs $outputs
 write_stage eco
 
-if {$round > $eco_rounds} {
+if {$round > $round_limit} {
   read_extracted $dir {slow fast}
   report_slack $round
 }

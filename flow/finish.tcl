@@ -31,9 +31,9 @@ write_spef $dir/zsm.spef
 set file [open $dir/zsm.spef]
 set text [read $file]
 close $file
-foreach {corner scale} $corner_capacitance {
+foreach corner {slow fast} {
   set file [open $dir/zsm_$corner.spef w]
-  puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+  puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $corner_capacitance $corner] PF"]
   close $file
   read_spef -corner $corner $dir/zsm_$corner.spef
 }
