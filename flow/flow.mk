@@ -48,7 +48,8 @@ $(eval $(call layout_stage,finish,$(BUILD)/fill/zsm.def $(LAYOUT_SDC)))
 FINAL_DEF := $(BUILD)/finish/zsm.def
 FINAL_GDS := $(BUILD)/gds/zsm.gds
 VIEWS_DIR := $(BUILD)/views
-VIEW_FILES := $(VIEWS_DIR)/zsm_slow.lib $(VIEWS_DIR)/zsm_fast.lib $(VIEWS_DIR)/zsm.lef
+VIEW_FILES := $(VIEWS_DIR)/zsm_slow.lib $(VIEWS_DIR)/zsm_typ.lib $(VIEWS_DIR)/zsm_fast.lib $(VIEWS_DIR)/zsm.lef \
+	$(VIEWS_DIR)/zsm_func.sdc $(VIEWS_DIR)/zsm_shift.sdc
 VIEW_SDC := constraints/zsm.sdc
 PYTHON_EXE ?= python3
 LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -61,9 +62,16 @@ $(VIEWS_DIR)/zsm_%.lib: $(FINAL_DEF) flow/views.tcl $(LAYOUT_COMMON) $(VIEW_SDC)
 		|| { tail -n 30 $(@D)/views_$*.log; exit 1; }
 	test -s $@
 
-$(VIEWS_DIR)/zsm.lef: $(VIEWS_DIR)/zsm_slow.lib $(VIEWS_DIR)/zsm_fast.lib
+$(VIEWS_DIR)/zsm.lef: $(FINAL_DEF) flow/views.tcl $(LAYOUT_COMMON)
+	mkdir -p $(@D)
 	$(LAYOUT_ENV) VIEW=design VIEW_SDC=$(VIEW_SDC) $(PNR) flow/views.tcl > $(@D)/views_design.log 2>&1 \
 		|| { tail -n 30 $(@D)/views_design.log; exit 1; }
+	test -s $@
+
+$(VIEWS_DIR)/zsm_%.sdc: $(FINAL_DEF) flow/views.tcl $(LAYOUT_COMMON) $(VIEW_SDC)
+	mkdir -p $(@D)
+	$(LAYOUT_ENV) VIEW=$* VIEW_SDC=$(VIEW_SDC) $(PNR) flow/views.tcl > $(@D)/views_$*_sdc.log 2>&1 \
+		|| { tail -n 30 $(@D)/views_$*_sdc.log; exit 1; }
 	test -s $@
 
 # GDS of the final DEF with the kit's layouts of the standard cells and SRAMs

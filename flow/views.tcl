@@ -1,28 +1,29 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# VIEW is slow or fast for a corner's parasitics and timing model, or design for the netlists, the
-# constraints and the abstract. Each corner needs a session of its own: with both loaded, the timing
-# model of the fast corner takes the slow clock-to-output times.
+# VIEW is slow, typ or fast for a corner's parasitics and timing model, design for the netlists and
+# the abstract, or func or shift for that mode's constraints. Each corner needs a session of its own:
+# with several loaded, the timing model of the fast corner takes the slow clock-to-output times.
 set view $::env(VIEW)
 set dir [stage_dir views]
-if {$view in {slow fast}} {
+if {$view in {slow typ fast}} {
   set libs [set ${view}_libs]
-} elseif {$view eq "design"} {
+} elseif {$view in {design func shift}} {
   set libs $slow_libs
 } else {
-  error "VIEW must be slow, fast or design, not $view"
+  error "VIEW must be slow, typ, fast, design, func or shift, not $view"
 }
 foreach lib $libs {
   read_liberty $lib
 }
 read_stage finish
 
-if {$view eq "design"} {
-  read_spef $dir/zsm_slow.spef
+if {$view in {func shift}} {
+  set ::env(ZSM_MODE) $view
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
-  write_sdc $dir/$top_module.sdc
+  write_sdc $dir/${top_module}_$view.sdc
+} elseif {$view eq "design"} {
   write_verilog -remove_cells $fill_cells $dir/$top_module.v
   write_verilog -include_pwr_gnd $dir/${top_module}_physical.v
   write_abstract_lef -bloat_occupied_layers $dir/$top_module.lef
