@@ -79,17 +79,14 @@
       "+test=decim",
       "+test=retune",
       "+test=overrange",
-      "+test=stall",
+      "+test=stall,stall2",
       "+test=stall4",
       "+test=regs",
       "+test=window",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_min",
-      "+test=restart",
-      "+test=reenable",
-      "+test=stall2",
-      "+test=reset_window"
+      "+test=restart,reenable"
     ]
   },
   "spec": "doc/spec.rst",

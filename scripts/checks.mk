@@ -92,3 +92,25 @@ check-clock-tree: $(CLOCK_TREE_REPORTS)
 		$(CLOCK_TREE_REPORTS) > $(CLOCK_TREE_DIR)/summary.rpt
 	cat $(CLOCK_TREE_DIR)/summary.rpt
 	test "$$(tail -n 1 $(CLOCK_TREE_DIR)/summary.rpt)" = "clock tree: pass"
+
+# window memory over rst_core_n
+# The run writes the window macro through the kit's behavioural model, which no
+# netlist has, so it runs here on the RTL and stays out of the bench's list.
+BENCH_WINDOW_DIR ?= $(BUILD)/bench_window
+
+.PHONY: bench-window
+
+$(BENCH_WINDOW_DIR)/zsm_tb_window: $(BUILD)/sim/inputs.sha tb/zsm_tb_window.sv
+	mkdir -p $(@D)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+		--x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+		-j $(SIM_THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --top-module zsm_tb_window \
+		-Mdir $(@D)/obj -o $(CURDIR)/$@ $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) tb/zsm_tb_window.sv \
+		> $(@D)/build.log 2>&1 || { tail -n 20 $(@D)/build.log; exit 1; }
+
+bench-window: $(BENCH_WINDOW_DIR)/zsm_tb_window
+	timeout 300 $< +test=reset_window +period_ns=$(CORE_PERIOD) > $(BENCH_WINDOW_DIR)/run.log 2>&1; \
+		status=$$?; grep -m 12 'BENCH FAIL' $(BENCH_WINDOW_DIR)/run.log; tail -n 3 $(BENCH_WINDOW_DIR)/run.log; \
+		test $$status -ne 124 || echo "time-out after 300 s"; \
+		test $$status -eq 0 && test "$$(grep -v -E '^- ' $(BENCH_WINDOW_DIR)/run.log | tail -n 1)" = "BENCH PASS" \
+			&& ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' $(BENCH_WINDOW_DIR)/run.log

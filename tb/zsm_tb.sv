@@ -144,7 +144,7 @@ module zsm_tb;
   bit eco;
   string stage;
   int errors;
-  real watchdog_ns;
+  real watchdog_ns = 0.0;
 
   function automatic void fail(input string text);
     errors++;
@@ -980,123 +980,7 @@ module zsm_tb;
     check_losses(c, 1'b1);
   endtask
 
-  // the window macro's contents, as the kit's behavioural model holds them
-  function automatic logic [15:0] window_garbage(input int n);
-    return 16'(n * 25173 + 13849) ^ 16'hA5C3;
-  endfunction
-
-  task automatic scramble_window();
-    for (int n = 0; n < 256; n++)
-      dut.u_sched.u_window.u_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[n] = window_garbage(n);
-  endtask
-
-  task automatic test_reset_window();
-    logic [31:0] data;
-    int segments;
-    int differ;
-    int c;
-
-    load_case("basic", 1'b0);
-    segments = nseg;
-    configure();
-    u_trace.ready_pct = 100;
-    start_streams(1'b0);
-    c = first_channel();
-    wait_records(c, BINS + 100, 4 * seg_samples[c], "the readout of segment 1");
-
-    // the macro is overwritten while rst_core_n is low
-    stage = "rst_core_n with the window overwritten";
-    rst_core_n = 1'b0;
-    u_trace.quiet = 1'b1;
-    stop_streams();
-    core_ticks(2);
-    scramble_window();
-    pclk_ticks(4);
-    rst_core_n = 1'b1;
-    pclk_ticks(8);
-    u_apb.align();
-
-    // a failed deposit would leave the window as loaded
-    stage = "window read back after the reset";
-    differ = 0;
-    for (int n = 0; n < 256; n++) begin
-      read_reg(ADDR_WINDOW + 12'(4 * n), data);
-      if (data !== {16'd0, window_garbage(n)})
-        fail($sformatf("window word %0d reads %08h after the deposit of %04h", n, data, window_garbage(n)));
-      if (window_garbage(n) != window[n]) differ++;
-    end
-    if (differ < 200) fail($sformatf("only %0d window words differ from the case", differ));
-
-    // without a reload the spectrum is wrong
-    stage = "segment 0 without a window reload";
-    limit_segments(1);
-    u_trace.restart();
-    u_trace.quiet = 1'b0;
-    u_trace.expect_wrong = 1'b1;
-    configure(1'b0);
-    start_streams(1'b0);
-    wait_segments(stream_cycles(1'b0));
-    stop_streams();
-    if (u_trace.wrong[c] != 1)
-      fail($sformatf("%0d of 1 segments differ from the case without a window reload", u_trace.wrong[c]));
-    write_reg(channel_reg(c, OFFSET_CTRL), ctrl[c] & ~32'h1);
-    core_ticks(3000);
-    expect_reg(ADDR_STATUS, 0, "STATUS after the run without a window reload");
-
-    // software reloads the window, and the case holds from sample 0
-    stage = "the case again after a window reload";
-    limit_segments(segments);
-    u_trace.restart();
-    u_trace.expect_wrong = 1'b0;
-    configure();
-    for (int n = 0; n < 256; n++)
-      expect_reg(ADDR_WINDOW + 12'(4 * n), {16'd0, window[n]}, $sformatf("window word %0d after the reload", n));
-    start_streams(1'b0);
-    wait_segments(stream_cycles(1'b0));
-    stop_streams();
-    check_channels_idle(1'b0);
-  endtask
-
   // revision eco
-
-  // core-side moments of skips and of SKIP_COUNT accesses, used only to
-  // choose when an access starts; every result is checked at the ports
-  int skips_seen;
-  longint skip_cycle;
-  real skip_ns;
-  real skip_period_ns;
-  longint read_cycle;
-  real read_ns;
-  longint write_cycle;
-  real write_ns;
-
-  initial begin
-    skips_seen = 0;
-    skip_cycle = -1;
-    skip_ns = 0.0;
-    skip_period_ns = 0.0;
-    read_cycle = -1;
-    read_ns = 0.0;
-    write_cycle = -1;
-    write_ns = 0.0;
-  end
-
-  always @(posedge clk_core) begin
-    if (dut.u_regs.ovr_event != '0) begin
-      if (skips_seen > 0) skip_period_ns = $realtime - skip_ns;
-      skips_seen++;
-      skip_cycle = cycle();
-      skip_ns = $realtime;
-    end
-    if (dut.u_regs.load_rdata && dut.u_regs.reg_addr[11:2] == ADDR_SKIP_COUNT[11:2]) begin
-      read_cycle = cycle();
-      read_ns = $realtime;
-    end
-    if (dut.u_regs.reg_valid && dut.u_regs.reg_write && dut.u_regs.reg_addr[11:2] == ADDR_SKIP_COUNT[11:2]) begin
-      write_cycle = cycle();
-      write_ns = $realtime;
-    end
-  end
 
   task automatic require_eco();
     if (!eco) begin
@@ -1213,112 +1097,143 @@ module zsm_tb;
     expect_reg(ADDR_SKIP_COUNT, 0, "SKIP_COUNT after a write of ones");
   endtask
 
-  // start an access so that the core side is expected to take it at time_ns
-  task automatic start_near(input real time_ns, input real lead_ns);
-    real start_ns;
-    start_ns = time_ns - lead_ns - PCLK_NS / 2.0;
-    if (start_ns > $realtime) #(start_ns - $realtime);
+  // first sample after frame k of the first channel
+  function automatic longint frame_end(input int k);
+    int c;
+    c = first_channel();
+    return (longint'(settle[c]) + 512 + 256 * longint'(k)) * decim[c];
+  endfunction
+
+  // one SKIP_COUNT access, started on the next pclk edge; returns the
+  // antenna's sample count at the start
+  task automatic skip_access(input bit write, input int antenna, output logic [31:0] data, output longint start);
+    u_apb.align();
+    start = longint'(ant_count[antenna]);
+    if (write) write_reg(ADDR_SKIP_COUNT, 32'h0);
+    else read_reg(ADDR_SKIP_COUNT, data);
   endtask
 
-  task automatic wait_skip(input int count, input string what);
-    longint deadline;
-    deadline = cycle() + 8000;
-    while (skips_seen < count) begin
-      if (cycle() > deadline) begin
-        fail($sformatf("watchdog: no skip while waiting for %s", what));
-        finish_run();
-      end
-      @(posedge clk_core);
-    end
-    #1;
-  endtask
-
-  // Reads and clearing writes of SKIP_COUNT aimed at the cycle of a skip.
-  // The single channel skips every frame, one every 2,048 cycles. Each try
-  // measures the access's lead from a first access of its kind, aims the
-  // next at the next skip, and reads the count afterwards.
+  // Reads and clearing writes of SKIP_COUNT swept across the moment of a
+  // skip, timed from the antenna's samples alone. The single channel skips
+  // every frame, so each skip lands a fixed number of samples after the end
+  // of its frame, and back-to-back reads after frame 0 find that number to
+  // within one read.
   task automatic test_eco_read();
+    logic [31:0] data;
     logic [31:0] old_count;
     logic [31:0] aimed_count;
     logic [31:0] new_count;
-    real lead_ns;
-    real target_ns;
-    real late_ns [2];
-    longint skip_at;
-    longint access_at;
-    int placed [2][3];
+    logic [31:0] expected;
+    longint start;
+    longint previous;
+    longint threshold;
+    longint spacing;
+    longint low [2];
+    longint high [2];
+    longint offset;
+    longint last_old [2];
+    longint first_new [2];
+    int count [2];
+    int index [2];
+    int outcome [2][2];
     int tries;
-    int seen;
+    int c;
+    int a;
     bit write;
+    bit late;
 
     require_eco();
     load_case("eco_read", 1'b0);
     configure();
     u_trace.ready_pct = 100;
     start_streams(1'b0);
+    c = first_channel();
+    a = antenna_of[c];
+    if (frames[c] < 8 || settle[c] != 0)
+      fail($sformatf("eco_read needs 8 frames or more and no settling, the case has %0d and %0d", frames[c], settle[c]));
 
-    stage = "accesses in the cycle of a skip";
-    placed = '{'{0, 0, 0}, '{0, 0, 0}};
-    tries = 0;
-    late_ns = '{0.0, 0.0};
-    wait_skip(2, "the second skip");
-    while (skips_seen < frames[first_channel()] - 1) begin
-      seen = skips_seen;
-      write = tries[0];
-      tries++;
-
-      // First access of the kind, right after a skip. It starts from an idle
-      // bridge, as the aimed one will, because an access that follows another
-      // at once waits for the bridge's handshake to settle.
-      pclk_ticks(16);
-      if (write) begin
-        write_reg(ADDR_SKIP_COUNT, 32'hFFFF_FFFF);
-        lead_ns = write_ns - u_apb.last_start_ns;
-        read_reg(ADDR_SKIP_COUNT, old_count);
-        if (old_count !== 0) fail($sformatf("SKIP_COUNT reads %08h after a clearing write between skips", old_count));
-      end else begin
-        read_reg(ADDR_SKIP_COUNT, old_count);
-        lead_ns = read_ns - u_apb.last_start_ns;
+    stage = "timing the first skip";
+    wait_samples(a, frame_end(0), 2 * frame_end(0), "the end of frame 0");
+    data = 0;
+    start = -1;
+    previous = -1;
+    while (data == 0) begin
+      if (longint'(ant_count[a]) > frame_end(1)) begin
+        fail("no skip counted within a frame period of frame 0's end");
+        finish_run();
       end
-      if (skips_seen != seen) begin
-        fail("a skip came while the first access of a try was under way");
-        continue;
-      end
-
-      // the aimed access, earlier by half of how late the last of its kind was
-      target_ns = skip_ns + skip_period_ns - late_ns[write];
-      start_near(target_ns, lead_ns);
-      if (write) write_reg(ADDR_SKIP_COUNT, 32'h0000_0000);
-      else read_reg(ADDR_SKIP_COUNT, aimed_count);
-      access_at = write ? write_cycle : read_cycle;
-      wait_skip(seen + 1, "the aimed skip");
-      core_ticks(30);
-      skip_at = skip_cycle;
-      late_ns[write] += 0.5 * real'(access_at - skip_at) * period_ns;
-      read_reg(ADDR_SKIP_COUNT, new_count);
-      if (skips_seen != seen + 1) begin
-        fail($sformatf("%0d skips during a try, expected 1", skips_seen - seen));
-        continue;
-      end
-
-      // before or in the cycle of the skip the old value, after it the new one
-      placed[write][access_at < skip_at ? 0 : access_at == skip_at ? 1 : 2]++;
-      if (write) begin
-        if (new_count !== (access_at <= skip_at ? 32'd1 : 32'd0))
-          fail($sformatf("SKIP_COUNT reads %08h after a clearing write %0d cycles from a skip",
-                         new_count, access_at - skip_at));
-      end else begin
-        if (aimed_count !== (access_at <= skip_at ? old_count : old_count + 1))
-          fail($sformatf("SKIP_COUNT read %0d cycles from a skip returns %08h, %08h before it",
-                         access_at - skip_at, aimed_count, old_count));
-        if (new_count !== old_count + 1)
-          fail($sformatf("SKIP_COUNT reads %08h after a skip, %08h before it", new_count, old_count));
-      end
+      previous = start;
+      skip_access(1'b0, a, data, start);
     end
-    note($sformatf("%0d tries; reads %0d before, %0d in and %0d after the cycle of a skip; clearing writes %0d, %0d and %0d",
-                   tries, placed[0][0], placed[0][1], placed[0][2], placed[1][0], placed[1][1], placed[1][2]));
-    if (placed[0][1] < 2 || placed[1][1] < 2)
-      fail($sformatf("too few accesses in the cycle of a skip: %0d reads, %0d writes", placed[0][1], placed[1][1]));
+    if (data !== 1 || previous < 0) begin
+      fail($sformatf("SKIP_COUNT reads %08h on the first skip, on read %0s", data, choose(previous < 0, "1", "2 or later")));
+      finish_run();
+    end
+    threshold = start - frame_end(0);
+    spacing = start - previous;
+    note($sformatf("first skip counted by a read starting %0d samples after frame 0, %0d after the read before",
+                   threshold, spacing));
+
+    // Writes take effect later in the access than reads sample, so their
+    // sweep is wider. Odd tries write, even ones read.
+    tries = frames[c] - 2;
+    count = '{(tries + 1) / 2, tries / 2};
+    low = '{threshold - spacing - 4, threshold - spacing - 16};
+    high = '{threshold + 4, threshold + 16};
+    index = '{0, 0};
+    outcome = '{'{0, 0}, '{0, 0}};
+    last_old = '{-100000, -100000};
+    first_new = '{100000, 100000};
+    expected = 1;
+    for (int k = 1; k <= tries; k++) begin
+      write = k[0];
+      stage = $sformatf("%s across skip %0d", choose(write, "clearing write", "read"), k);
+      wait_samples(a, frame_end(k) + threshold - 400, 4096, stage);
+      read_reg(ADDR_SKIP_COUNT, old_count);
+      if (old_count !== expected)
+        fail($sformatf("SKIP_COUNT reads %08h before skip %0d, expected %08h", old_count, k, expected));
+
+      offset = low[write] + (high[write] - low[write]) * index[write] / (count[write] > 1 ? count[write] - 1 : 1);
+      index[write]++;
+      wait_samples(a, frame_end(k) + offset, 4096, stage);
+      skip_access(write, a, aimed_count, start);
+      start -= frame_end(k);
+      wait_samples(a, frame_end(k) + threshold + 200, 4096, stage);
+      read_reg(ADDR_SKIP_COUNT, new_count);
+
+      // the access took effect either before the skip or after it
+      if (write) begin
+        if (new_count !== 0 && new_count !== 1)
+          fail($sformatf("SKIP_COUNT reads %08h after a clearing write %0d samples from frame %0d's end",
+                         new_count, start, k));
+        late = new_count === 0;
+      end else begin
+        if (new_count !== old_count + 1)
+          fail($sformatf("SKIP_COUNT reads %08h after skip %0d, %08h before it", new_count, k, old_count));
+        if (aimed_count !== old_count && aimed_count !== old_count + 1)
+          fail($sformatf("SKIP_COUNT read %0d samples from frame %0d's end returns %08h, %08h before and %08h after",
+                         start, k, aimed_count, old_count, new_count));
+        late = aimed_count === old_count + 1;
+      end
+      outcome[write][late]++;
+      if (late && start < first_new[write]) first_new[write] = start;
+      if (!late && start > last_old[write]) last_old[write] = start;
+      expected = new_count;
+    end
+
+    // one edge between the old and the new outcome, within a core cycle of
+    // synchronizer jitter and a pclk period of start resolution
+    note($sformatf("reads: %0d before and %0d after the skip, edge between %0d and %0d; writes: %0d and %0d, edge between %0d and %0d",
+                   outcome[0][0], outcome[0][1], last_old[0], first_new[0],
+                   outcome[1][0], outcome[1][1], last_old[1], first_new[1]));
+    for (int w = 0; w < 2; w++) begin
+      if (outcome[w][0] < 2 || outcome[w][1] < 2)
+        fail($sformatf("the %0ss fell %0d times before and %0d times after the skip, at least 2 of each needed",
+                       choose(w == 1, "write", "read"), outcome[w][0], outcome[w][1]));
+      if (last_old[w] > first_new[w] + 3)
+        fail($sformatf("%0s started %0d samples after a frame's end acted before the skip, one at %0d after it",
+                       choose(w == 1, "a write", "a read"), last_old[w], first_new[w]));
+    end
 
     stage = "waiting for eco_read's segment";
     wait_segments(stream_cycles(1'b0));
@@ -1854,6 +1769,83 @@ module zsm_tb;
   endtask
 
   // run selection
+  string runs [$];
+
+  // set by a wrapping top before the resets end, which then takes over
+  bit external_run = 1'b0;
+  bit released = 1'b0;
+
+  // +test=NAME or a list NAME,NAME,... run one after the other
+  function automatic void split_runs();
+    int from;
+    from = 0;
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == ",") begin
+        runs.push_back(test.substr(from, i - 1));
+        from = i + 1;
+      end
+  endfunction
+
+  function automatic real run_limit_ns(input string name);
+    case (name)
+      "workload", "eco_saturate": return 2.0e6;
+      "decim": return 3.0e6;
+      "overrange", "stall", "stall4", "stall2", "eco_four": return 1.5e6;
+      default: return 1.0e6;
+    endcase
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "decim": test_decim();
+      "retune": test_retune();
+      "overrange": test_overrange();
+      "stall": test_stall();
+      "stall4": test_stall4();
+      "regs": test_regs();
+      "window": test_window();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "reset_min": test_reset_min();
+      "restart": test_restart();
+      "reenable": test_reenable();
+      "stall2": test_stall2();
+      "eco_first": test_eco_first();
+      "eco_all": test_eco_case("eco_all");
+      "eco_four": begin
+        require_eco();
+        test_overrange("eco_four");
+      end
+      "eco_saturate": test_eco_saturate();
+      "eco_read": test_eco_read();
+      "eco_reset": test_eco_reset();
+      default: begin
+        fail({"unknown test '", name, "'"});
+        finish_run();
+      end
+    endcase
+  endtask
+
+  // Both resets between the runs of a list, with the streams stopped and the
+  // trace released, so that every run starts from reset values.
+  task automatic reset_between_runs();
+    stage = "reset between runs";
+    stop_streams();
+    u_trace.stall = 1'b0;
+    u_trace.quiet = 1'b1;
+    u_apb.align();
+    rst_core_n = 1'b0;
+    presetn = 1'b0;
+    pclk_ticks(4);
+    rst_core_n = 1'b1;
+    presetn = 1'b1;
+    pclk_ticks(8);
+    u_trace.quiet = 1'b0;
+    u_trace.ready_pct = 100;
+    mask = 0;
+  endtask
+
   initial begin
     rst_core_n = 1'b1;
     presetn = 1'b1;
@@ -1878,13 +1870,8 @@ module zsm_tb;
     if (!$value$plusargs("revision=%s", revision)) revision = "base";
     eco = revision == "eco";
 
-    case (test)
-      "workload": watchdog_ns = 2.0e6;
-      "decim": watchdog_ns = 3.0e6;
-      "overrange", "stall", "stall4", "stall2", "eco_four": watchdog_ns = 1.5e6;
-      "eco_saturate": watchdog_ns = 2.0e6;
-      default: watchdog_ns = 1.0e6;
-    endcase
+    split_runs();
+    foreach (runs[i]) watchdog_ns += run_limit_ns(runs[i]);
 
     // both resets fall before the first clock edge, rise, and fall again one
     // edge after the synchronizers have passed the rise; from a random start
@@ -1921,34 +1908,15 @@ module zsm_tb;
       fail({"unknown revision '", revision, "'"});
       finish_run();
     end
-    case (test)
-      "workload": test_workload();
-      "decim": test_decim();
-      "retune": test_retune();
-      "overrange": test_overrange();
-      "stall": test_stall();
-      "stall4": test_stall4();
-      "regs": test_regs();
-      "window": test_window();
-      "reset_core": test_reset_core();
-      "reset_apb": test_reset_apb();
-      "reset_min": test_reset_min();
-      "restart": test_restart();
-      "reenable": test_reenable();
-      "stall2": test_stall2();
-      "reset_window": test_reset_window();
-      "eco_first": test_eco_first();
-      "eco_all": test_eco_case("eco_all");
-      "eco_four": begin
-        require_eco();
-        test_overrange("eco_four");
+    if (external_run) begin
+      released = 1'b1;
+    end else begin
+      foreach (runs[i]) begin
+        if (i > 0) reset_between_runs();
+        run_test(runs[i]);
       end
-      "eco_saturate": test_eco_saturate();
-      "eco_read": test_eco_read();
-      "eco_reset": test_eco_reset();
-      default: fail({"unknown test '", test, "'"});
-    endcase
-    finish_run();
+      finish_run();
+    end
   end
 
   initial begin
