@@ -602,37 +602,28 @@ Clock tree
 ----------
 
 clk_core enters at the middle of the west edge and reaches about 22,500
-flip-flops, 374 clock gates and the 20 macros. A root buffer beside the pin
-drives a trunk to the core's centre, and from there an H-tree of four levels
-(west and east, then north and south, twice) reaches the roots of a 4 x 4 grid
-of tiles, each about 726 x 553 um. Every branch of one level has the same
-length and the same cells (sg13g2_buf_16, with a repeater wherever a branch is
-longer than 1,200 um), so the tile roots are balanced by construction, apart
-from short detours where a node would fall on a macro. The tiles follow the
-floorplan: the west column holds the antenna capture and the channels'
-filter chains, the second the frame-buffer column and the channels' spread,
-the third the window, the FFT and the max-hold banks, and the east column the
-power stage, the average banks, the readout and the register block. Rows are
-numbered from the south, so channel 0 lies in row 3.
+flip-flops, 374 clock gates and the 20 macros. Its tree is built by the
+tree builder from the pin, of ``sg13g2_buf_*`` cells with at most 8 loads
+each (the library's fanout limit) and a skew bound of 0.2 ns. Each clock
+gate drives a tree of its own, which the builder balances against the free
+branches. pclk enters at the middle of the north edge and reaches 88
+flip-flops and 2 clock gates of the APB slave and the bridge, by a tree of
+the builder from the pin.
 
-Below each tile root the tree builder makes the leaves with a skew limit of
-0.2 ns: first the trees behind every clock gate, then each tile's own tree,
-which balances its free branches against the gates' trees. A tile whose
-registers are mostly ungated (the average banks' corner, for example) would
-then arrive up to 0.8 ns ahead of one with deep gated trees, so each tile root
-is followed by a chain of buffers that delays the tile until its registers'
-median arrival lies within 0.08 ns of the latest tile's. The last buffer of
-each chain is sized to bring the tile closest to that median.
-
-pclk enters at the middle of the north edge and reaches 88 flip-flops and 2
-clock gates of the APB slave and the bridge, by a tree of the tree builder
-from the pin.
+A structure of the block's own was tried for clk_core: a trunk from the pin
+to the core's centre and an H-tree of four levels to the roots of a 4 x 4
+grid of tiles that follow the floorplan, with the builder's trees below
+each tile root and delay chains that brought the tiles' median arrivals
+within 0.08 ns of one another. It spread the registers over 0.25 ns at the
+tree stage, but once routed the leaves of the FFT's tile came out up to
+0.7 ns later than estimated, and sign-off's extraction found hold misses of
+up to 0.14 ns behind long leaf wires that the flow's own extraction did not
+show. The block therefore keeps the builder's tree, whose figures on the
+final layout are in the run records.
 
 Each macro's clock pins are driven by a buffer of their own at the pins.
-The macro's capture flip-flops (``rd_data_q``) belong to the macro's tile,
-and the buffer is fed from the net of that tile's tree above them whose
-arrival gives the lead closest to 0.38 ns, or from an earlier point of the
-tile's delay chain where even the tile root gives too short a lead. The
+The buffer is fed from the net of the tree above the macro's capture
+flip-flops (``rd_data_q``) whose arrival gives the lead closest to 0.38 ns. The
 buffer's strength, and delay buffers ahead of it where the lead is still too
 long, then trim the lead to 0.33 to 0.43 ns, low in the window below,
 because the routed wires lengthen it by up to 0.1 ns. Because macro and captures
@@ -644,11 +635,11 @@ and kept from repair, for the flip-flops of revision zsm_eco.
 
 The budgets below hold at the final layout, with extracted wires, in both
 modes. Register spread is the latest less the earliest late arrival at the
-flip-flops' clock pins. A path between two tiles shares the trunk and the
-H-tree down to their common node, and the 5% OCV derate acts on the rest,
-10% of it between a late launch and an early capture. With 3.4 ns of
-insertion, about 1.1 ns of it in the trunk, that costs at most 0.23 ns, as
-much as the setup uncertainty. Spread adds directly to a path's need, so it
+flip-flops' clock pins. Two registers share the tree down to their common
+buffer, and the 5% OCV derate acts on the rest, 10% of it between a late
+launch and an early capture. With 3.4 ns of insertion, of which the first
+1.1 ns is common to almost every pair, that costs at most 0.23 ns, as much
+as the setup uncertainty. Spread adds directly to a path's need, so it
 is held to 0.35 ns, 4.5% of the period, and the two together leave 6.8 ns
 for logic at the slow corner. At the fast corner both scale with the cell
 delays, to about 45%.

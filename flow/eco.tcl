@@ -43,7 +43,7 @@ proc report_slack {round} {
     set hold [sta::worst_slack -min -scene $corner]
     puts [format "eco: round %d, %s setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $round $corner \
       $setup [sta::total_negative_slack -max -scene $corner] $hold [sta::total_negative_slack -min -scene $corner]]
-    if {$setup < 0 || $hold < 0} {
+    if {$setup < 0 || $hold < 0 || ($corner eq "fast" && $hold < $::eco_hold_margin - 0.05)} {
       set clean 0
     }
   }
@@ -70,10 +70,10 @@ for {set round 1} {$round <= $round_limit} {incr round} {
   # repairs on the extracted wires, in the layout mode so that the scan paths are held too
   global_route -start_incremental
   set snapshot [layout_snapshot]
-  repair_design
+  repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin
   set_clock_uncertainty -hold $macro_hold_uncertainty [get_pins $macro_clocks]
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
   unset_clock_uncertainty -hold [get_pins $macro_clocks]
   detailed_placement
   check_placement -verbose

@@ -129,13 +129,7 @@ set placed_slack_limit -0.385
 
 # clock trees
 set clock_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_tree_buffer sg13g2_buf_16
-set clock_tile_buffer sg13g2_buf_16
-set clock_repeater_pitch 1200.0
-set clock_pad_buffer sg13g2_buf_2
-set clock_pad_step 0.08
-set clock_pad_rounds 16
-set clock_pad_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer sg13g2_buf_16
 set clock_leaf_fanout 8
 set clock_max_skew 0.2
 set macro_clock_pins {A_CLK B_CLK}
@@ -155,7 +149,7 @@ set spare_leaf_slots 3
 set spare_leaf_name clk_core_spare_leaf
 # setup repair after the tree and at global route aims past the extracted wires, which read 0.35 ns worse
 set setup_margin 0.3
-set hold_margin 0.03
+set hold_margin 0.1
 # replaces the SDC's 0.05 ns hold uncertainty at the SRAM clock pins during hold repair, so that their inputs
 # keep 0.1 ns of hold margin
 set macro_hold_uncertainty 0.12
@@ -174,6 +168,7 @@ set route_end_iteration 64
 # timing repair on extracted wires after routing; the new wires are estimates
 set eco_rounds 2
 set eco_setup_margin 0.05
+set eco_hold_margin 0.1
 
 # fill, plain filler cells only: the decap cells break rule M1.b
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
