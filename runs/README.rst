@@ -84,3 +84,12 @@ the fix.
      - none
      - 0
      - 6.532 mm2 die, 178.3 mW, IR 0.10%
+   * - 007
+     - bfb961a
+     - routed, designed clock tree; sign-off stopped at timing
+     - +0.058 (sign-off: met)
+     - 0
+     - +0.042 (sign-off: -0.141)
+     - routable (router check)
+     - 0
+     - clock spread 1.036 ns at the final layout (slow)
