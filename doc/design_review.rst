@@ -21,7 +21,7 @@ plan. A cover marked "planned" is not run yet, and run numbers refer to the run 
      - With the late change, a segment's first frame is skipped and the next frame adds to the old segment's sums, or an all-skipped segment sends the old spectrum.
      - serious
      - A summed flag per channel, cleared by the frame tagged first and set only by a frame whose average-bank write was enabled, chooses write or add; an unsummed segment reads out as zeros.
-     - bench run overrange (base revision); the late change's bench runs a segment whose first frame is skipped and one with every frame skipped (planned)
+     - bench run overrange (base revision); revision zsm_eco's bench entry eco_first,eco_all,eco_reset (a skipped first frame, a segment of skipped frames only)
    * - R2
      - trace_tready low for about 4,000 cycles at D = 8, F = 1, S = 0: the next segment overwrites banks still being read out.
      - serious
@@ -41,7 +41,7 @@ plan. A cover marked "planned" is not run yet, and run numbers refer to the run 
      - A partition grid of Metal1 rails and Metal5 straps, both horizontal, leaves most rows unconnected.
      - serious
      - Flat grid of Metal1 rails and vertical TopMetal1 straps with via stacks; Metal5 straps only over the macros.
-     - sign-off grid check of run 003; ir in the sign-off run
+     - sign-off grid and ir checks of run 008
    * - R6
      - Retimed partition ports carry reset, scan_en and test_mode; in shift the flops shift data into them.
      - serious
@@ -66,12 +66,12 @@ plan. A cover marked "planned" is not run yet, and run numbers refer to the run 
      - Chains of 1,500 and gated leaves leave no room for the late change's flip-flops.
      - minor
      - Chains of at most 1,480 flip-flops, an ungated leaf near the power stage and registers, 60% density there.
-     - floorplan check (run 005: chains of 976 and 977 flip-flops, and 88 on pclk); spare leaf clk_core_spare_leaf kept by the tree stage
+     - floorplan check (run 008: chains of 976 and 977 flip-flops, and 88 on pclk); spare leaf clk_core_spare_leaf with 2 of 8 slots used (run 008)
    * - R11
      - Macro data pins need 1.03 ns of hold at the slow corner.
      - minor
      - Macro clocks early; about one delay cell per data bit counted in the area.
-     - hold in the sign-off run 003, which still misses at the SRAM inputs (listed)
+     - hold in sign-off run 008
    * - R12
      - 3,017 x 2,320 um is over 7 mm2.
      - minor
@@ -96,4 +96,4 @@ plan. A cover marked "planned" is not run yet, and run numbers refer to the run 
      - An asynchronous core reset can disturb a window macro access; the window looks preserved in simulation.
      - minor
      - rst_core_n leaves the window undefined and software must reload it before enabling a channel.
-     - bench run reset_core reloads the window; the bench cannot disturb the macro itself, since it does not reach inside the design
+     - make bench-window, a top of its own outside the sign-off bench (which must not reach inside the design): it writes other values into the window macro's model during rst_core_n, then checks that the spectrum is wrong without a reload and right after software reloads the window
