@@ -93,3 +93,12 @@ the fix.
      - routable (router check)
      - 0
      - clock spread 1.036 ns at the final layout (slow)
+   * - 008
+     - a2d6023
+     - routed, full sign-off: SIGNOFF PASS
+     - +0.210
+     - 0
+     - +0.088
+     - 2,658 edges over adjusted capacity, routable
+     - 0
+     - 6.532 mm2 die, 181.5 mW, IR 0.06%
