@@ -1,7 +1,7 @@
 BUILD_ECO ?= build/zsm_eco
 ECO_RTL_FILES = $(shell python3 -c "import json; print(*json.load(open('design_eco.json'))['files'])")
 
-.PHONY: eco-rtl eco-lint
+.PHONY: eco eco-rtl eco-lint eco-synth eco-route eco-gds eco-views eco-equiv eco-equiv-synth
 
 # revision zsm_eco from the base RTL and its patch
 # The patched copy must match eco/rtl file for file, so that the patch and
@@ -23,3 +23,102 @@ eco-lint:
 		> $(BUILD_ECO)/lint/models.vlt
 	verilator --lint-only -Wall -Wno-fatal -DFUNCTIONAL --top-module zsm \
 		$(BUILD_ECO)/lint/models.vlt $(SIM_MODELS) $(ECO_RTL_FILES)
+
+eco: eco-synth eco-route eco-gds eco-views
+
+# synthesis of the revision, as the base's
+ECO_SYNTH_DIR := $(BUILD_ECO)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/zsm.v
+
+$(ECO_SYNTH_DIR)/inputs.sha: FORCE
+	@scripts/stamp.sh $@ $(ECO_RTL_FILES) constraints/zsm.sdc tools/synth.tcl tools/tools.mk
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha
+	test -n "$(ECO_RTL_FILES)"
+	rm -rf $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/netlist.v
+	$(SYNTH) $(ECO_SYNTH_DIR) constraints/zsm.sdc $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -n 20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	test -s $(ECO_SYNTH_DIR)/netlist.v
+	scripts/check_scan_twins.py $(ECO_SYNTH_DIR)/netlist.v $(STDCELL_SLOW_LIB)
+	cp $(ECO_SYNTH_DIR)/netlist.v $@
+	cat $(ECO_SYNTH_DIR)/area.txt
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+# the change on the base's final layout, and the revision's chain list
+ECO_BASE ?= $(BUILD)/finish
+ECO_BASE_CHAINS ?= $(BUILD)/place/scan_chains.txt
+ECO_DEF := $(BUILD_ECO)/finish/zsm.def
+ECO_LAYOUT_ENV = LAYOUT_BUILD_DIR=$(BUILD_ECO) FLOW_SDC=$(FLOW_SDC) PNR_HOOKS=$(PNR_HOOKS)
+
+$(ECO_DEF): $(ECO_BASE)/zsm.def $(ECO_BASE_CHAINS) eco/zsm_eco.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC) $(PNR_HOOKS)
+	mkdir -p $(@D)
+	$(ECO_LAYOUT_ENV) ECO_BASE=$(ECO_BASE) ECO_BASE_CHAINS=$(ECO_BASE_CHAINS) $(PNR) eco/zsm_eco.tcl \
+		> $(@D)/eco.log 2>&1 || { tail -n 30 $(@D)/eco.log; exit 1; }
+	test -s $@
+	grep '^eco: ' $(@D)/eco.log | tail -n 6
+
+eco-route: $(ECO_DEF)
+
+# equivalence, as the base's: the revision's synthesized netlist against its
+# RTL, then the changed layout against that netlist, register by register
+ECO_EQUIV_DIR := $(BUILD_ECO)/equiv
+
+$(ECO_EQUIV_DIR)/routed.v: $(ECO_DEF)
+	mkdir -p $(@D)
+	DEF_IN=$(ECO_DEF) NETLIST_OUT=$@ $(OPENROAD) scripts/def_to_verilog.tcl > $(@D)/routed.log 2>&1 \
+		|| { tail -n 20 $(@D)/routed.log; exit 1; }
+
+eco-equiv: eco-equiv-synth $(ECO_EQUIV_DIR)/routed.v
+	$(call equiv_gates,$(ECO_EQUIV_DIR)/routed,$(ECO_SYNTH_NETLIST),$(ECO_EQUIV_DIR)/routed.v)
+
+eco-equiv-synth: RTL_FILES = $(ECO_RTL_FILES)
+eco-equiv-synth: $(ECO_SYNTH_NETLIST)
+	$(call equiv_run,$(ECO_EQUIV_DIR)/synth,$<,$(ECO_SYNTH_DIR)/stages)
+
+# GDS, as the base's
+ECO_GDS := $(BUILD_ECO)/gds/zsm.gds
+
+$(ECO_GDS): $(ECO_DEF) scripts/gds_merge.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/gds_merge.py --def $< --map $(LAYOUT_PLATFORM)/sg13g2.map --lef $(GDS_LEFS) \
+		--gds $(GDS_CELLS) --top zsm -o $@ > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
+	test -s $@
+
+eco-gds: $(ECO_GDS)
+
+# hand-off views, one run for each corner and one for the netlists, constraints and abstract
+ECO_VIEWS_DIR := $(BUILD_ECO)/views
+ECO_VIEW_FILES := $(ECO_VIEWS_DIR)/zsm_slow.lib $(ECO_VIEWS_DIR)/zsm_typ.lib $(ECO_VIEWS_DIR)/zsm_fast.lib \
+	$(ECO_VIEWS_DIR)/zsm.lef $(ECO_VIEWS_DIR)/zsm_func.sdc $(ECO_VIEWS_DIR)/zsm_shift.sdc
+
+$(ECO_VIEWS_DIR)/zsm_%.lib: $(ECO_DEF) flow/views.tcl $(LAYOUT_COMMON) $(VIEW_SDC)
+	mkdir -p $(@D)
+	$(ECO_LAYOUT_ENV) VIEW=$* VIEW_SDC=$(VIEW_SDC) $(PNR) flow/views.tcl > $(@D)/views_$*.log 2>&1 \
+		|| { tail -n 30 $(@D)/views_$*.log; exit 1; }
+	test -s $@
+
+$(ECO_VIEWS_DIR)/zsm.lef: $(ECO_DEF) flow/views.tcl $(LAYOUT_COMMON)
+	mkdir -p $(@D)
+	$(ECO_LAYOUT_ENV) VIEW=design VIEW_SDC=$(VIEW_SDC) $(PNR) flow/views.tcl > $(@D)/views_design.log 2>&1 \
+		|| { tail -n 30 $(@D)/views_design.log; exit 1; }
+	test -s $@
+
+$(ECO_VIEWS_DIR)/zsm_%.sdc: $(ECO_DEF) flow/views.tcl $(LAYOUT_COMMON) $(VIEW_SDC)
+	mkdir -p $(@D)
+	$(ECO_LAYOUT_ENV) VIEW=$* VIEW_SDC=$(VIEW_SDC) $(PNR) flow/views.tcl > $(@D)/views_$*_sdc.log 2>&1 \
+		|| { tail -n 30 $(@D)/views_$*_sdc.log; exit 1; }
+	test -s $@
+
+eco-views: $(ECO_VIEW_FILES)
+
+# the project's own checks on the revision
+.PHONY: eco-scan-shift eco-xcheck eco-checks
+
+eco-scan-shift: $(ECO_DEF)
+	$(MAKE) scan-shift BUILD=$(BUILD_ECO) SCAN_STAGE=finish SCAN_CHAINS=$(BUILD_ECO)/finish/scan_chains.txt
+
+eco-xcheck: $(ECO_SYNTH_NETLIST)
+	$(MAKE) xcheck CHECKS_DIR=$(BUILD_ECO)/checks XCHECK_RTL="$(ECO_RTL_FILES)" XCHECK_NETLIST=$(ECO_SYNTH_NETLIST)
+
+eco-checks: eco-equiv eco-scan-shift eco-xcheck
