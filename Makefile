@@ -152,8 +152,8 @@ ci-design:
 # sign-off, on the files that its configuration names
 SIGNOFF_FILES := $(shell python3 -c "import tomllib; print(*tomllib.load(open('signoff/zsm.toml', 'rb'))['files'].values())")
 
-# the command first, then every project check that it does not make; each reports, and the target
-# fails at the end if any of them failed
+# the command first, then every project check that it does not make, for the base and then for
+# the revision zsm_eco; each reports, and the target fails at the end if any of them failed
 PROJECT_CHECKS := check-floorplan check-route-slack check-clock-tree scan-shift xcheck eqcheck
 
 signoff: $(SIGNOFF_FILES)
@@ -162,6 +162,9 @@ signoff: $(SIGNOFF_FILES)
 	for check in $(PROJECT_CHECKS); do \
 		$(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
+	$(MAKE) eco || failed="$$failed eco"; \
+	signoff run signoff/zsm_eco.toml || failed="$$failed zsm_eco"; \
+	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the command and every project check passed"
 
