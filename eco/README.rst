@@ -40,6 +40,8 @@ Command               Result
 ``make eco``          synthesis, layout, GDS and views
 ``make eco-equiv``    the synthesized netlist against the revision's RTL,
                       then the changed layout against that netlist
+``make eco-checks``   the proofs, the scan shift through every chain and the
+                      four-state reset check on the revision
 ====================  =======================================================
 
 The layout change starts from the base's final stage, ``ECO_BASE``

@@ -115,8 +115,16 @@ eco-views: $(ECO_VIEW_FILES)
 # the project's own checks on the revision
 .PHONY: eco-scan-shift eco-xcheck eco-checks
 
-eco-scan-shift: $(ECO_DEF)
-	$(MAKE) scan-shift BUILD=$(BUILD_ECO) SCAN_STAGE=finish SCAN_CHAINS=$(BUILD_ECO)/finish/scan_chains.txt
+# the netlist lies outside the checks folder, so that the base's pattern rule never rebuilds it
+# from the base's layout
+$(BUILD_ECO)/netlist/finish.v: $(ECO_DEF)
+	mkdir -p $(@D)
+	DEF_IN=$< NETLIST_OUT=$@ $(OPENROAD) scripts/def_to_verilog.tcl > $(@D)/finish.log 2>&1 \
+		|| { tail -n 20 $(@D)/finish.log; exit 1; }
+	test -s $@
+
+eco-scan-shift: $(BUILD_ECO)/netlist/finish.v
+	$(MAKE) scan-shift CHECKS_DIR=$(BUILD_ECO)/checks SCAN_NETLIST=$< SCAN_CHAINS=$(BUILD_ECO)/finish/scan_chains.txt
 
 eco-xcheck: $(ECO_SYNTH_NETLIST)
 	$(MAKE) xcheck CHECKS_DIR=$(BUILD_ECO)/checks XCHECK_RTL="$(ECO_RTL_FILES)" XCHECK_NETLIST=$(ECO_SYNTH_NETLIST)

@@ -102,3 +102,12 @@ the fix.
      - 2,658 edges over adjusted capacity, routable
      - 0
      - 6.532 mm2 die, 181.5 mW, IR 0.06%
+   * - 009
+     - 3cf8b79
+     - revision zsm_eco on run 008's layout
+     - +0.049 (flow)
+     - 0
+     - +0.104 (flow)
+     - none (incremental)
+     - 0
+     - 62 logic cells added, 0 moved, 0 resized
