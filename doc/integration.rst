@@ -147,4 +147,6 @@ scan chains                              10 of 976 and 13 of 977 flip-flops
                                          on clk_core, 88 on pclk
 =======================================  ======================================
 
-The revision's figures are added when its sign-off is done.
+The revision zsm_eco (run 009) has the same clock tree, grid and chains but
+chain 14, which holds 985 flip-flops; its sign-off gave the same slack and
+181.6 mW at the workload.

@@ -42,3 +42,19 @@ register (exit 0 for both). On run 005's layout, a one-step proof of the
 changed netlist against the RTL had run out of its 30 minutes with 238
 points undecided, as for the base, so the two-step proof is the one made. ``make eco-scan-shift`` shifted patterns through all 24 chains of the
 routed netlist (SCAN PASS).
+
+The revision's whole sign-off (``signoff run signoff/zsm_eco.toml``, on a
+copy of this layout, with ``--record``) ended SIGNOFF PASS in 58 minutes::
+
+  PASS  frozen       8 of 8 items passed
+        note: clock_tree: frozen.except allows 8 changes
+  PASS  slack        39 of 39 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          14 of 14 items passed
+  PASS  goals        4 of 4 items passed   (eco_cells 62, at most 300)
+  SIGNOFF PASS zsm_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Pins, pin order, outline, clock tree (but for the eight new sinks that
+``except`` names), placement and the TopMetal1 grid are unchanged from run
+008. Its slack figures equal the base's (setup +0.210 ns, hold +0.088 ns),
+and power at the workload is 181.6 mW.
