@@ -625,9 +625,9 @@ Each macro's clock pins are driven by a buffer of their own at the pins.
 The buffer is fed from the net of the tree above the macro's capture
 flip-flops (``rd_data_q``) whose arrival gives the lead closest to 0.38 ns. The
 buffer's strength, and delay buffers ahead of it where the lead is still too
-long, then trim the lead to 0.33 to 0.43 ns, low in the window below,
-because the routed wires lengthen it by up to 0.1 ns. Because macro and captures
-share the tree above the feed, later changes above it move both alike.
+long, then trim the lead to 0.33 to 0.43 ns. Routing still moves the lead,
+by -0.18 to +0.16 ns in runs 007 and 008, because the captures' leaves lie
+below the feed.
 
 One ungated leaf of clk_core between the power stage and the register block
 keeps at least 3 of its 8 slots free. It is named ``clk_core_spare_leaf``
@@ -637,9 +637,9 @@ The budgets below hold at the final layout, with extracted wires, in both
 modes. Register spread is the latest less the earliest late arrival at the
 flip-flops' clock pins. Two registers share the tree down to their common
 buffer, and the 5% OCV derate acts on the rest, 10% of it between a late
-launch and an early capture. With 3.4 ns of insertion, of which the first
-1.1 ns is common to almost every pair, that costs at most 0.23 ns, as much
-as the setup uncertainty. Spread adds directly to a path's need, so it
+launch and an early capture. The budget allows 2.3 ns of that uncommon
+latency, which costs at most 0.23 ns, as much as the setup uncertainty, and
+3.4 ns of insertion in all. Spread adds directly to a path's need, so it
 is held to 0.35 ns, 4.5% of the period, and the two together leave 6.8 ns
 for logic at the slow corner. At the fast corner both scale with the cell
 delays, to about 45%.

@@ -38,7 +38,7 @@ check_placement -verbose
 # the DEF and the database are written ahead of any extraction, which drops the router's patches
 write_stage route
 
-# macro clock lead on extracted wires, reported; the tree gives it by construction
+# macro clock lead on extracted wires, reported; the finish stage judges it
 foreach {port value} $func_case_analysis {
   set_case_analysis $value [get_ports $port]
 }

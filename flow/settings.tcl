@@ -136,7 +136,7 @@ set macro_clock_pins {A_CLK B_CLK}
 set macro_capture_register rd_data_q
 set macro_clock_lead {0.3 0.5}
 set macro_clock_lead_fast {0.1 0.3}
-# the tree aims low in the window, since routing lengthens the leads by up to 0.1 ns
+# the tree aims inside the window with room, since routing moved the leads by -0.18 to +0.16 ns (runs 007, 008)
 set macro_clock_lead_tree {0.33 0.43}
 # register arrival spread and latest arrival, by corner, measured on the final layout
 set clock_spread_limit {slow {clk_core 0.35 pclk 0.10} fast {clk_core 0.20 pclk 0.05}}
