@@ -79,7 +79,7 @@ $(SIM_DIR)/$(BENCH_TOP): $(SIM_DIR)/inputs.sha
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 		--x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
 		-j $(SIM_THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --top-module $(BENCH_TOP) \
-		-Mdir $(SIM_DIR)/obj -o $(CURDIR)/$@ $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+		-Mdir $(SIM_DIR)/obj -o $(abspath $@) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
 		> $(SIM_DIR)/build.log 2>&1 || { tail -n 20 $(SIM_DIR)/build.log; exit 1; }
 
 sim: $(SIM_DIR)/$(BENCH_TOP)
@@ -156,14 +156,17 @@ SIGNOFF_FILES := $(shell python3 -c "import tomllib; print(*tomllib.load(open('s
 # the revision zsm_eco; each reports, and the target fails at the end if any of them failed
 PROJECT_CHECKS := check-floorplan check-route-slack check-clock-tree scan-shift xcheck eqcheck
 
+# SIGNOFF_FLAGS=--release applies the release bars to both revisions (make release).
+SIGNOFF_FLAGS ?=
+
 signoff: $(SIGNOFF_FILES)
 	@failed=""; \
-	signoff run signoff/zsm.toml || failed="$$failed zsm"; \
+	signoff run signoff/zsm.toml $(SIGNOFF_FLAGS) || failed="$$failed zsm"; \
 	for check in $(PROJECT_CHECKS); do \
 		$(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) eco || failed="$$failed eco"; \
-	signoff run signoff/zsm_eco.toml || failed="$$failed zsm_eco"; \
+	signoff run signoff/zsm_eco.toml $(SIGNOFF_FLAGS) || failed="$$failed zsm_eco"; \
 	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the command and every project check passed"
@@ -171,4 +174,29 @@ signoff: $(SIGNOFF_FILES)
 # routing, GDS and hand-off views
 route: $(FINAL_DEF)
 gds: $(FINAL_GDS)
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) eco-views
+
+# release: both revisions' views, sign-off with the release bars and every project check, then the
+# record of the delivered files; the target fails if the sign-off or a check failed
+RELEASE_DIR := build/release
+RELEASE_BASE_FILES := $(BUILD)/synth/zsm.v $(FINAL_DEF) $(BUILD)/finish/zsm.odb $(FINAL_GDS) \
+	$(addprefix $(VIEWS_DIR)/,zsm.lef zsm_slow.lib zsm_typ.lib zsm_fast.lib zsm.v zsm_physical.v \
+	zsm_slow.spef zsm_typ.spef zsm_fast.spef zsm_func.sdc zsm_shift.sdc)
+RELEASE_ECO_FILES := $(BUILD_ECO)/synth/zsm.v $(BUILD_ECO)/finish/zsm.def $(BUILD_ECO)/finish/zsm.odb \
+	$(BUILD_ECO)/gds/zsm.gds $(addprefix $(ECO_VIEWS_DIR)/,zsm.lef zsm_slow.lib zsm_typ.lib zsm_fast.lib \
+	zsm.v zsm_physical.v zsm_slow.spef zsm_typ.spef zsm_fast.spef zsm_func.sdc zsm_shift.sdc)
+
+.PHONY: release release-record
+
+release:
+	$(MAKE) views
+	@status=0; $(MAKE) signoff SIGNOFF_FLAGS=--release || status=$$?; \
+	$(MAKE) release-record || status=1; \
+	exit $$status
+
+release-record:
+	mkdir -p $(RELEASE_DIR)
+	scripts/release_record.py --commit "$$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' (with local changes)')" \
+		--revision zsm $(RELEASE_BASE_FILES) --revision zsm_eco $(RELEASE_ECO_FILES) \
+		-o $(RELEASE_DIR)/files.rst
+	cat $(RELEASE_DIR)/files.rst

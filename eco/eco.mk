@@ -129,4 +129,36 @@ eco-scan-shift: $(BUILD_ECO)/netlist/finish.v
 eco-xcheck: $(ECO_SYNTH_NETLIST)
 	$(MAKE) xcheck CHECKS_DIR=$(BUILD_ECO)/checks XCHECK_RTL="$(ECO_RTL_FILES)" XCHECK_NETLIST=$(ECO_SYNTH_NETLIST)
 
-eco-checks: eco-equiv eco-scan-shift eco-xcheck
+# the clock tree check on the revision's layout, as the base's
+.PHONY: eco-check-clock-tree
+eco-check-clock-tree: $(ECO_DEF)
+	$(MAKE) check-clock-tree CLOCK_TREE_LAYOUT=$(BUILD_ECO)/finish CLOCK_TREE_DIR=$(BUILD_ECO)/checks/clock_tree
+
+# every check goes on after a failing one, and the target fails at the end if any failed
+eco-checks:
+	@failed=""; \
+	for check in eco-equiv eco-scan-shift eco-xcheck eco-check-clock-tree; do \
+		$(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed"; exit 1; fi
+
+# the cells that the change added, moved or resized against the base's final layout, and a
+# picture of the revision with them highlighted (doc/zsm_eco_layout.png, doc/zsm_eco_close.png)
+.PHONY: eco-diff eco-picture
+ECO_DIFF := $(BUILD_ECO)/finish/def_diff.txt
+
+$(ECO_DIFF): $(ECO_BASE)/zsm.def $(ECO_DEF) scripts/def_diff.py
+	scripts/def_diff.py $(ECO_BASE)/zsm.def $(ECO_DEF) --names $(@D)/changed_cells.txt > $@.part
+	mv $@.part $@
+	tail -n 1 $@
+
+eco-diff: $(ECO_DIFF)
+
+$(BUILD_ECO)/picture/zsm_eco.png: $(ECO_DIFF) scripts/eco_picture.tcl flow/settings.tcl
+	mkdir -p $(@D)
+	LAYOUT_DEF=$(ECO_DEF) CELL_LIST=$(BUILD_ECO)/finish/changed_cells.txt PICTURE=$@ \
+		PICTURE_CLOSE=$(@D)/zsm_eco_close.png PICTURE_WIDTH=1200 $(OPENROAD) scripts/eco_picture.tcl \
+		> $(@D)/picture.log 2>&1 || { tail -n 20 $(@D)/picture.log; exit 1; }
+	test -s $@ && test -s $(@D)/zsm_eco_close.png
+
+eco-picture: $(BUILD_ECO)/picture/zsm_eco.png

@@ -105,7 +105,7 @@ $(BENCH_WINDOW_DIR)/zsm_tb_window: $(BUILD)/sim/inputs.sha tb/zsm_tb_window.sv
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 		--x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
 		-j $(SIM_THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --top-module zsm_tb_window \
-		-Mdir $(@D)/obj -o $(CURDIR)/$@ $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) tb/zsm_tb_window.sv \
+		-Mdir $(@D)/obj -o $(abspath $@) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) tb/zsm_tb_window.sv \
 		> $(@D)/build.log 2>&1 || { tail -n 20 $(@D)/build.log; exit 1; }
 
 bench-window: $(BENCH_WINDOW_DIR)/zsm_tb_window
