@@ -654,6 +654,10 @@ pclk latest arrival            1.3 ns       0.6 ns
 Macro lead over its captures   0.3-0.5 ns   0.1-0.3 ns
 =============================  ===========  ===========
 
+The typical corner has no budget of its own: its figures lie between those
+of the two corners above, and they are measured on the final layout for the
+chip's tree (integration notes, Clocks).
+
 Useful skew is not used anywhere, except the macros' leads.
 
 Macro timing

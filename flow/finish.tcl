@@ -31,11 +31,14 @@ write_spef $dir/zsm.spef
 set file [open $dir/zsm.spef]
 set text [read $file]
 close $file
-foreach corner {slow fast} {
+# the typical corner's file serves the clock tree check; this session times slow and fast only
+foreach corner {slow typ fast} {
   set file [open $dir/zsm_$corner.spef w]
   puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $corner_capacitance $corner] PF"]
   close $file
-  read_spef -corner $corner $dir/zsm_$corner.spef
+  if {$corner ne "typ"} {
+    read_spef -corner $corner $dir/zsm_$corner.spef
+  }
 }
 unset text
 file delete $dir/zsm.spef

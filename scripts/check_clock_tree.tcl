@@ -2,9 +2,12 @@ set repo [file dirname [file dirname [file normalize [info script]]]]
 source $repo/flow/settings.tcl
 
 set corner $::env(CLOCK_TREE_CORNER)
-if {$corner ni {slow fast}} {
-  error "CLOCK_TREE_CORNER must be slow or fast, not $corner"
+if {$corner ni {slow typ fast}} {
+  error "CLOCK_TREE_CORNER must be slow, typ or fast, not $corner"
 }
+# the specification budgets the slow and fast corners; the typical one is measured for the
+# chip's tree and judged against no budget
+set judged [expr {$corner ne "typ"}]
 set mode $::env(ZSM_MODE)
 set layout $::env(CLOCK_TREE_LAYOUT)
 set report $::env(CLOCK_TREE_REPORT)
@@ -16,11 +19,11 @@ foreach name {clock_spread_limit clock_insertion_limit macro_clock_lead macro_cl
   }
 }
 foreach name {clock_spread_limit clock_insertion_limit} {
-  if {![dict exists [set $name] $corner]} {
+  if {$judged && ![dict exists [set $name] $corner]} {
     error "$name in flow/settings.tcl has no entry for the $corner corner"
   }
 }
-set lead_window [expr {$corner eq "slow" ? $macro_clock_lead : $macro_clock_lead_fast}]
+set lead_window [expr {$corner eq "fast" ? $macro_clock_lead_fast : $macro_clock_lead}]
 lassign $lead_window lead_low lead_high
 
 # layout and timing views
@@ -49,7 +52,7 @@ set_propagated_clock [all_clocks]
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
 foreach clock $clocks {
   foreach name {clock_spread_limit clock_insertion_limit} {
-    if {![dict exists [set $name] $corner $clock]} {
+    if {$judged && ![dict exists [set $name] $corner $clock]} {
       error "$name in flow/settings.tcl has no entry for $clock at the $corner corner"
     }
   }
@@ -224,8 +227,8 @@ puts $out [format "%-52s %8s %9s %8s %8s  %s" "clock pin" arrival captures mean 
 set outside {}
 foreach entry $leads {
   lassign $entry pin clock_arrival count capture lead
-  set result ok
-  if {$lead < $lead_low || $lead > $lead_high} {
+  set result [expr {$judged ? "ok" : "measured"}]
+  if {$judged && ($lead < $lead_low || $lead > $lead_high)} {
     set result outside
     lappend outside $pin
   }
@@ -240,23 +243,34 @@ foreach clock $clocks {
     continue
   }
   lassign [summary [dict get $late $clock]] low high spread mean
-  set limit [dict get $clock_spread_limit $corner $clock]
-  lappend rows [list "$clock spread" $spread [format "at most %.3f" $limit] [expr {$spread <= $limit}]]
-  set limit [dict get $clock_insertion_limit $corner $clock]
-  lappend rows [list "$clock insertion" $high [format "at most %.3f" $limit] [expr {$high <= $limit}]]
+  if {$judged} {
+    set limit [dict get $clock_spread_limit $corner $clock]
+    lappend rows [list "$clock spread" $spread [format "at most %.3f" $limit] [expr {$spread <= $limit}]]
+    set limit [dict get $clock_insertion_limit $corner $clock]
+    lappend rows [list "$clock insertion" $high [format "at most %.3f" $limit] [expr {$high <= $limit}]]
+  } else {
+    lappend rows [list "$clock spread" $spread none -1]
+    lappend rows [list "$clock insertion" $high none -1]
+  }
 }
 if {[llength $leads]} {
   lassign [summary [lmap entry $leads {lindex $entry 4}]] lowest highest
-  set window [format "%.3f to %.3f" $lead_low $lead_high]
-  lappend rows [list "sram lead lowest" $lowest $window [expr {$lowest >= $lead_low && $lowest <= $lead_high}]]
-  lappend rows [list "sram lead highest" $highest $window [expr {$highest >= $lead_low && $highest <= $lead_high}]]
+  if {$judged} {
+    set window [format "%.3f to %.3f" $lead_low $lead_high]
+    lappend rows [list "sram lead lowest" $lowest $window [expr {$lowest >= $lead_low && $lowest <= $lead_high}]]
+    lappend rows [list "sram lead highest" $highest $window [expr {$highest >= $lead_low && $highest <= $lead_high}]]
+  } else {
+    lappend rows [list "sram lead lowest" $lowest none -1]
+    lappend rows [list "sram lead highest" $highest none -1]
+  }
 }
 set over {}
 puts $out [format "%-20s %8s  %-16s %s" figure value budget result]
 foreach row $rows {
   lassign $row figure value budget within
-  puts $out [format "%-20s %8.3f  %-16s %s" $figure $value $budget [expr {$within ? "ok" : "over"}]]
-  if {!$within} {
+  set result [dict get {1 ok 0 over -1 measured} $within]
+  puts $out [format "%-20s %8.3f  %-16s %s" $figure $value $budget $result]
+  if {$within == 0} {
     lappend over $figure
   }
 }

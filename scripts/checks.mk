@@ -54,16 +54,17 @@ xcheck-synth: $(XCHECK_NETLIST)
 # libraries and parasitics.
 CLOCK_TREE_DIR ?= $(CHECKS_DIR)/clock_tree
 CLOCK_TREE_LAYOUT ?= $(BUILD)/finish
-CLOCK_TREE_REPORTS := $(foreach corner,slow fast,$(foreach mode,func shift,$(CLOCK_TREE_DIR)/$(corner)_$(mode).rpt))
+CLOCK_TREE_REPORTS := $(foreach corner,slow typ fast,$(foreach mode,func shift,$(CLOCK_TREE_DIR)/$(corner)_$(mode).rpt))
 
 .PHONY: check-clock-tree
 
-$(CLOCK_TREE_LAYOUT)/zsm_slow.spef $(CLOCK_TREE_LAYOUT)/zsm_fast.spef: $(CLOCK_TREE_LAYOUT)/zsm.def
+$(CLOCK_TREE_LAYOUT)/zsm_slow.spef $(CLOCK_TREE_LAYOUT)/zsm_typ.spef $(CLOCK_TREE_LAYOUT)/zsm_fast.spef: $(CLOCK_TREE_LAYOUT)/zsm.def
 	test -s $@
 
 # Any warning of the session fails the report, because a SPEF that does not match the DEF only warns.
 $(CLOCK_TREE_DIR)/%.rpt: $(CLOCK_TREE_LAYOUT)/zsm.def $(CLOCK_TREE_LAYOUT)/zsm_slow.spef \
-		$(CLOCK_TREE_LAYOUT)/zsm_fast.spef scripts/check_clock_tree.tcl constraints/zsm.sdc flow/settings.tcl
+		$(CLOCK_TREE_LAYOUT)/zsm_typ.spef $(CLOCK_TREE_LAYOUT)/zsm_fast.spef scripts/check_clock_tree.tcl \
+		constraints/zsm.sdc flow/settings.tcl
 	mkdir -p $(@D)
 	rm -f $@.part
 	CLOCK_TREE_CORNER=$(firstword $(subst _, ,$*)) ZSM_MODE=$(lastword $(subst _, ,$*)) \
@@ -78,7 +79,7 @@ check-clock-tree: $(CLOCK_TREE_REPORTS)
 	awk 'FNR == 1 { run = FILENAME; sub(/.*\//, "", run); sub(/\.rpt$$/, "", run); runs[++count] = run; table = 0 } \
 		/^figure / { table = 1; next } \
 		table && NF == 0 { table = 0; next } \
-		table { if ($$NF != "ok" && $$NF != "over") unparsed[run]++; split(run, words, "_"); \
+		table { if ($$NF != "ok" && $$NF != "over" && $$NF != "measured") unparsed[run]++; split(run, words, "_"); \
 			rows = rows sprintf("%-6s %-6s %s\n", words[1], words[2], $$0) } \
 		/^(not measured|lead outside)/ { notes = notes run ": " $$0 "\n" } \
 		/^result: (pass|fail)$$/ { result[run] = $$2 } \
