@@ -94,6 +94,25 @@ check-clock-tree: $(CLOCK_TREE_REPORTS)
 	cat $(CLOCK_TREE_DIR)/summary.rpt
 	test "$$(tail -n 1 $(CLOCK_TREE_DIR)/summary.rpt)" = "clock tree: pass"
 
+# where clk_core's spread lies: inside the leaves or between them (measures only)
+CLOCK_LEAVES_DIR ?= $(CHECKS_DIR)/clock_leaves
+
+.PHONY: clock-leaves
+
+$(CLOCK_LEAVES_DIR)/%.rpt: $(CLOCK_TREE_LAYOUT)/zsm.def $(CLOCK_TREE_LAYOUT)/zsm_slow.spef \
+		$(CLOCK_TREE_LAYOUT)/zsm_typ.spef $(CLOCK_TREE_LAYOUT)/zsm_fast.spef scripts/clock_leaves.tcl \
+		constraints/zsm.sdc flow/settings.tcl
+	mkdir -p $(@D)
+	rm -f $@.part
+	CLOCK_TREE_CORNER=$* CLOCK_TREE_LAYOUT=$(CLOCK_TREE_LAYOUT) CLOCK_LEAVES_REPORT=$@.part \
+		timeout $(CHECK_SECONDS) env $(OPENROAD) scripts/clock_leaves.tcl > $(@D)/$*.log 2>&1 \
+		|| { tail -n 20 $(@D)/$*.log; exit 1; }
+	! grep -m 10 -E '^\[(WARNING|ERROR)' $(@D)/$*.log
+	mv $@.part $@
+
+clock-leaves: $(CLOCK_LEAVES_DIR)/slow.rpt $(CLOCK_LEAVES_DIR)/fast.rpt
+	head -n 20 $^
+
 # window memory over rst_core_n
 # The run writes the window macro through the kit's behavioural model, which no
 # netlist has, so it runs here on the RTL and stays out of the bench's list.
