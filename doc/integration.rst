@@ -55,9 +55,31 @@ clk_core (130 MHz) and pclk (50 MHz) are asynchronous. Both trees are built
 inside the block from its pins, so the chip's tree must meet the block's
 insertion delay at the pins. Scan shift runs both clocks at 25 MHz.
 
-The insertion delays below are the late arrivals at the block's flip-flops,
-measured on the final layout with extracted wires, in the functional mode
-(the shift mode gives the same figures).
+The insertion delays below are the late arrivals at the block's flip-flops
+from the clock pin, measured by ``make check-clock-tree`` (``make
+eco-check-clock-tree`` for the revision) on the final layouts with extracted
+wires, in the functional mode; the shift mode gives the same figures. The
+layouts are those of runs 008 and 009, which the release run rebuilt
+unchanged (Release 1.0 below).
+
+=========  ========  ==============================  ==============================
+Clock      Corner    Base revision (min-max, mean)   zsm_eco (min-max, mean)
+=========  ========  ==============================  ==============================
+clk_core   slow      2.328-2.928 ns, 2.579 ns        2.325-3.001 ns, 2.579 ns
+clk_core   typical   1.529-1.921 ns, 1.689 ns        1.529-1.922 ns, 1.689 ns
+clk_core   fast      1.054-1.344 ns, 1.180 ns        1.054-1.342 ns, 1.179 ns
+pclk       slow      0.812-0.851 ns, 0.844 ns        0.812-0.851 ns, 0.844 ns
+pclk       typical   0.508-0.538 ns, 0.532 ns        0.508-0.538 ns, 0.532 ns
+pclk       fast      0.328-0.351 ns, 0.346 ns        0.328-0.351 ns, 0.346 ns
+=========  ========  ==============================  ==============================
+
+In the revision the latest clk_core register at the slow corner is one of its
+new flip-flops, ``u_regs.skip_count_q[7]`` (3.001 ns), which hangs from the
+next ungated leaf because the spare leaf had six free slots; every other
+register lies within the base's range. The spread of clk_core's arrivals
+(0.600 ns slow and 0.290 ns fast in the base) is over the specification's
+budget (0.35 and 0.20 ns), and is open. Sign-off times every path with these
+arrivals, and the Liberty views carry them in their arcs.
 
 Port budgets
 ============
@@ -112,8 +134,13 @@ Files
 =====
 
 Each revision is built by make from one checkout. ``make route gds views``
-builds the base revision in build/zsm/, ``make eco`` the revision zsm_eco
-in build/zsm_eco/ from the base's final database.
+builds the base revision in build/zsm/ and, through ``make eco``, the
+revision zsm_eco in build/zsm_eco/ from the base's final database; ``make
+views`` writes both revisions' views. ``make release`` builds everything
+from an empty build folder, signs both revisions off with the release bars,
+runs every project check on each and lists every delivered file with its
+size and SHA-256; the list of release 1.0 is in the run records (Run 010:
+release 1.0).
 
 ========================================  ====================================
 File (in views/ unless named)             Content
@@ -131,22 +158,22 @@ File (in views/ unless named)             Content
 Measured figures
 ================
 
-The figures of the base revision come from its sign-off (run 008) and from
-the clock tree check on the same layout.
+The figures come from the sign-offs of release 1.0 (run 010, which rebuilt
+the layouts of runs 008 and 009 byte for byte) and from the clock tree check
+on the same layouts.
 
-=======================================  ======================================
-Figure                                   Base revision
-=======================================  ======================================
-clk_core insertion, slow corner          2.328 to 2.928 ns, mean 2.579 ns
-clk_core insertion, fast corner          1.054 to 1.344 ns, mean 1.180 ns
-pclk insertion, slow corner              0.812 to 0.851 ns, mean 0.844 ns
-pclk insertion, fast corner              0.328 to 0.351 ns, mean 0.346 ns
-static IR drop                           0.06% VDD (0.77 mV), 0.05% VSS
-power at the workload (typical corner)   181.5 mW
-scan chains                              10 of 976 and 13 of 977 flip-flops
-                                         on clk_core, 88 on pclk
-=======================================  ======================================
+=======================================  ======================  ======================
+Figure                                   Base revision           zsm_eco
+=======================================  ======================  ======================
+setup slack, func, slow corner           +0.210 ns               +0.210 ns
+hold slack, fast corner                  +0.088 ns               +0.088 ns
+static IR drop                           0.06% VDD (0.77 mV),    0.06% VDD (0.77 mV),
+                                         0.05% VSS (0.60 mV)     0.05% VSS (0.60 mV)
+power at the workload (typical corner)   181.5 mW                181.6 mW
+scan chains, clk_core (0 to 22)          10 of 976 and 13 of     the same, but chain 14
+                                         977 flip-flops          with 985
+scan chain, pclk (23)                    88 flip-flops           88 flip-flops
+=======================================  ======================  ======================
 
-The revision zsm_eco (run 009) has the same clock tree, grid and chains but
-chain 14, which holds 985 flip-flops; its sign-off gave the same slack and
-181.6 mW at the workload.
+Both revisions have the same outline, pins, macros, clock tree and grid; the
+revision's eight new flip-flops hang from the base's clock leaves.

@@ -111,3 +111,12 @@ the fix.
      - none (incremental)
      - 0
      - 62 logic cells added, 0 moved, 0 resized
+   * - 010
+     - a2666b2
+     - release 1.0: both revisions from a clean clone, ``--release``
+     - +0.210
+     - 0
+     - +0.088
+     - none
+     - 0
+     - layouts byte for byte those of runs 008 and 009
