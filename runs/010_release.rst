@@ -68,7 +68,7 @@ Figures
 Figure (slow / typical / fast)        Base (zsm)                 Revision (zsm_eco)
 ====================================  =========================  =========================
 setup WNS, func                       +0.210 / +1.951 / +2.630   +0.210 / +1.951 / +2.630
-setup WNS, shift                      +5.231 / +6.238 / +6.797   +5.231 / +6.238 / +6.797
+setup WNS, shift                      +5.231 / +6.238 / +6.797   +5.227 / +6.236 / +6.796
 recovery WNS, shift                   +1.947 / +4.337 / +5.601   +1.947 / +4.337 / +5.601
 hold WNS, func and shift              +0.407 / +0.238 / +0.088   +0.235 / +0.189 / +0.088
 TNS, every mode and corner            0                          0
