@@ -135,8 +135,16 @@ IHP's extra DRC rules
 The extra rules run alone on the base GDS by ``signoff/zsm_extra_drc.toml``
 (``signoff run signoff/zsm_extra_drc.toml --only drc``), on a copy of run
 008's layout, whose DEF and cells equal the release's. Two earlier starts
-were stopped to leave memory for the release's sign-offs; the run started
-after the release has its result in this section once it ends.
+were stopped to leave memory for the release's sign-offs. The run started
+after the release (01:04 UTC) had no verdict when this record was written
+(03:00 UTC), so the extra rules stay unchecked. What its deck logs showed
+by then, read from its work folder and not a verdict:
+
+- five of the six extra decks had ended with 0 errors: LU.a (20 minutes),
+  LU.c and LU.c1 (53 minutes), LU.d (64 minutes), LU.d1 (63 minutes), and
+  a deck of 93 rules (37 minutes);
+- the first extra deck was still running after 103 minutes, and the main
+  deck, which this configuration runs again beside them, had not ended.
 
 Files
 =====
