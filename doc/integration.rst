@@ -59,8 +59,8 @@ The insertion delays below are the late arrivals at the block's flip-flops
 from the clock pin, measured by ``make check-clock-tree`` (``make
 eco-check-clock-tree`` for the revision) on the final layouts with extracted
 wires, in the functional mode; the shift mode gives the same figures. The
-layouts are those of runs 008 and 009, which the release run rebuilt
-unchanged (Release 1.0 below).
+layouts are those of runs 008 and 009, which the release run (run 010)
+rebuilt unchanged.
 
 =========  ========  ==============================  ==============================
 Clock      Corner    Base revision (min-max, mean)   zsm_eco (min-max, mean)

@@ -54,8 +54,9 @@ of 8`` and ``goals 4 of 4``)::
           note: density was not checked
   PASS  record       20 of 20 items passed, 0 s
 
-Density is not checked because the block carries no metal fill of its own:
-its layers are filled at the chip, after the block is placed.
+Density is not checked because the configuration does not ask for it (the
+``density`` key of ``[decks]`` is not set): the block carries no metal fill
+of its own, and its density is left to the chip.
 
 Before the release, a trial of the base with ``--release`` on a copy of
 run 008's layout, in the working checkout beside the locked limits, ended
@@ -151,7 +152,8 @@ Files
 
 The list below is ``build/release/files.rst`` of this run, written by
 ``scripts/release_record.py``. Every file but the two GDS has the same
-SHA-256 as in the working build of runs 008 and 009; the GDS files have the
+SHA-256 as in the working checkout's build, whose DEFs are those that runs
+008 and 009 signed off; the GDS files have the
 same size and differ in 5,142 bytes, all in the time stamps that GDS writes
 into its header and into each cell's record.
 
