@@ -47,7 +47,7 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 
 # the change on the base's final layout, and the revision's chain list
 ECO_BASE ?= $(BUILD)/finish
-ECO_BASE_CHAINS ?= $(BUILD)/place/scan_chains.txt
+ECO_BASE_CHAINS ?= $(FINAL_CHAINS)
 ECO_DEF := $(BUILD_ECO)/finish/zsm.def
 ECO_LAYOUT_ENV = LAYOUT_BUILD_DIR=$(BUILD_ECO) FLOW_SDC=$(FLOW_SDC) PNR_HOOKS=$(PNR_HOOKS)
 

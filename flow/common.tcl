@@ -48,15 +48,29 @@ proc port_net {name} {
   return [$bterm getNet]
 }
 
-# slow corner, the layout constraints and the platform's wire values
+# The platform's values per layer serve the estimates from global routes. Estimates from placement
+# take the values fitted to routed wires, with the capacitance of each corner's extraction.
+proc set_wire_values {corners} {
+  set ::env(MIN_ROUTING_LAYER) $::min_signal_layer
+  set ::env(MAX_ROUTING_LAYER) $::max_signal_layer
+  source $::platform_dir/setRC.tcl
+  foreach corner $corners {
+    set scale [dict get $::corner_capacitance $corner]
+    set options [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach {kind values} [list -clock $::clock_wire_rc -signal $::signal_wire_rc] {
+      lassign $values resistance capacitance
+      set_wire_rc $kind {*}$options -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+  }
+}
+
+# slow corner, the layout constraints and the wire values
 proc load_timing {} {
   foreach lib $::slow_libs {
     read_liberty $lib
   }
   read_sdc $::env(FLOW_SDC)
-  set ::env(MIN_ROUTING_LAYER) $::min_signal_layer
-  set ::env(MAX_ROUTING_LAYER) $::max_signal_layer
-  source $::platform_dir/setRC.tcl
+  set_wire_values slow
 }
 
 proc snap_down {value origin pitch} {
@@ -97,6 +111,101 @@ proc east_column_bottom {core_y core_height} {
                       + [snap_up $::east_pair_gap 0 [row_height]]}]
   return [snap_down [expr {$core_y + $core_height - $height}] $core_y [row_height]]
 }
+
+# clock trees
+
+proc center {object} {
+  set box [$object getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# the ungated part of a tree: nets that the port reaches through tree buffers alone
+proc tree_nets {port} {
+  set queue [list [port_net $port]]
+  set found {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend found $net
+    foreach iterm [loads $net] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] in $::clock_buffers} {
+        lappend queue [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc is_leaf {net} {
+  foreach iterm [loads $net] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] in $::clock_buffers || [$master getName] in $::clock_cells || [$master isBlock]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A macro's lead is trimmed by delay buffers between its own clock buffer and the tree net that feeds it.
+# SUFFIX keeps the names of each stage apart.
+proc add_macro_delay {buffer master suffix} {
+  set block [ord::get_db_block]
+  set input [$buffer findITerm A]
+  set tap [$input getNet]
+  set name [$buffer getName]_$suffix[incr ::macro_delay_count]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $delay setLocation {*}[$buffer getLocation]
+  $delay setPlacementStatus PLACED
+  $buffer setDoNotTouch 0
+  $input disconnect
+  $input connect $net
+  $buffer setDoNotTouch 1
+  [$delay findITerm A] connect $tap
+  [$delay findITerm X] connect $net
+  $delay setDoNotTouch 1
+  return $delay
+}
+set macro_delay_count 0
+
+# the delay buffer next above a macro's clock buffer comes out; the name, or nothing where there is none
+proc remove_macro_delay {buffer} {
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match [$buffer getName]_delay* [[$driver getInst] getName]]} {
+    return ""
+  }
+  set delay [$driver getInst]
+  set name [$delay getName]
+  set feed [[$delay findITerm A] getNet]
+  # the feed keeps its pin count, so a stage that routes by pin count names it by hand
+  dict set ::rewired [$feed getName] 1
+  $buffer setDoNotTouch 0
+  $input disconnect
+  $input connect $feed
+  $buffer setDoNotTouch 1
+  $delay setDoNotTouch 0
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $net
+  return $name
+}
+set rewired {}
 
 # routed parasitics, one extraction with the capacitance scaled per corner
 proc read_extracted {dir corners} {
