@@ -33,7 +33,7 @@ $(error FLOW_HOME is not set)
 endif
 
 .PHONY: all rtl-lint synth sim bench place route gds views early early-synth eqcheck eqcheck-synth eqcheck-placed check-route-slack \
-	check-floorplan ci ci-design signoff FORCE
+	check-floorplan check-floorplan-routed ci ci-design signoff FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -146,8 +146,12 @@ else
 	$(CHECK_FLOORPLAN) $(PLACED_DEF)
 endif
 
+# the same checks on the final layout, with its wires and the final scan chain list
+check-floorplan-routed: $(FINAL_DEF) $(FINAL_CHAINS) $(CHECK_FLOORPLAN)
+	scripts/check_floorplan.py --chains $(FINAL_CHAINS) $(FINAL_DEF)
+
 # continuous integration
-ci: ci-design place early route check-route-slack eqcheck-placed eqcheck check-floorplan
+ci: ci-design place early route check-route-slack eqcheck-placed eqcheck check-floorplan check-floorplan-routed
 
 ci-design:
 	signoff run signoff/zsm.toml --only lock,design,bench,coverage,mutants
@@ -157,7 +161,7 @@ SIGNOFF_FILES := $(shell python3 -c "import tomllib; print(*tomllib.load(open('s
 
 # the command first, then every project check that it does not make, for the base and then for
 # the revision zsm_eco; each reports, and the target fails at the end if any of them failed
-PROJECT_CHECKS := check-floorplan check-route-slack check-clock-tree scan-shift xcheck eqcheck
+PROJECT_CHECKS := check-floorplan check-floorplan-routed check-route-slack check-clock-tree scan-shift xcheck eqcheck
 
 # SIGNOFF_FLAGS=--release applies the release bars to both revisions (make release).
 SIGNOFF_FLAGS ?=

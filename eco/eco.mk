@@ -134,10 +134,15 @@ eco-xcheck: $(ECO_SYNTH_NETLIST)
 eco-check-clock-tree: $(ECO_DEF)
 	$(MAKE) check-clock-tree CLOCK_TREE_LAYOUT=$(BUILD_ECO)/finish CLOCK_TREE_DIR=$(BUILD_ECO)/checks/clock_tree
 
+# the floorplan checks on the revision's layout, with its own chain list
+.PHONY: eco-check-floorplan-routed
+eco-check-floorplan-routed: $(ECO_DEF) $(CHECK_FLOORPLAN)
+	scripts/check_floorplan.py --chains $(BUILD_ECO)/finish/scan_chains.txt $(ECO_DEF)
+
 # every check goes on after a failing one, and the target fails at the end if any failed
 eco-checks:
 	@failed=""; \
-	for check in eco-equiv eco-scan-shift eco-xcheck eco-check-clock-tree; do \
+	for check in eco-equiv eco-check-floorplan-routed eco-scan-shift eco-xcheck eco-check-clock-tree; do \
 		$(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed"; exit 1; fi

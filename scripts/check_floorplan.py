@@ -15,6 +15,7 @@ MANUFACTURING_GRID = 0.005
 MACRO_ORIENTS = {"N": "R0", "FS": "MX"}
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"sg13g2_inv_")
+INVERTER = re.compile(r"sg13g2_inv_")
 
 
 class Settings:
@@ -189,25 +190,40 @@ def wire_shapes(path, section, scale):
                 if section == "SPECIALNETS":
                     width = float(words[index]) / scale
                     index += 1
-                points = []
+                # a path is split where a VIRTUAL point starts a new one; a RECT patch is a box
+                # relative to the point before it
+                paths = [[]]
+                last = None
                 while index < len(words) and words[index] not in ("NEW", "ROUTED", "FIXED", "COVER"):
                     if words[index] == "+" and words[index + 1] in ("SHAPE", "STYLE", "MASK"):
                         index += 2
                     elif words[index] == "+":
                         break
+                    elif words[index] == "RECT" and words[index + 1] == "(":
+                        if last is None:
+                            raise ValueError("a RECT without a point before it in net %s" % net)
+                        x, y = last
+                        dx1, dy1, dx2, dy2 = (float(words[index + k]) / scale for k in (2, 3, 4, 5))
+                        shapes.append((net, layer, (x + dx1, y + dy1, x + dx2, y + dy2)))
+                        index += 7
+                    elif words[index] == "VIRTUAL":
+                        paths.append([])
+                        index += 1
                     elif words[index] == "(":
                         x = words[index + 1]
                         y = words[index + 2]
-                        previous = points[-1] if points else (0.0, 0.0)
-                        points.append((previous[0] if x == "*" else float(x) / scale,
-                                       previous[1] if y == "*" else float(y) / scale))
-                        index += 4
+                        previous = last or (0.0, 0.0)
+                        last = (previous[0] if x == "*" else float(x) / scale,
+                                previous[1] if y == "*" else float(y) / scale)
+                        paths[-1].append(last)
+                        index += 4 if words[index + 3] == ")" else 5
                     else:
                         index += 1
                 half = width / 2
-                for start, end in zip(points, points[1:] or points):
-                    shapes.append((net, layer, (min(start[0], end[0]) - half, min(start[1], end[1]) - half,
-                                                max(start[0], end[0]) + half, max(start[1], end[1]) + half)))
+                for points in paths:
+                    for start, end in zip(points, points[1:] or points):
+                        shapes.append((net, layer, (min(start[0], end[0]) - half, min(start[1], end[1]) - half,
+                                                    max(start[0], end[0]) + half, max(start[1], end[1]) + half)))
             else:
                 index += 1
     return shapes
@@ -400,6 +416,11 @@ def self_test(settings, masters, routing_layers, design, chains):
         design["special"].append(("VDD", "TopMetal1", (x - 1.5, die[1], x + 1.5, die[3])))
         return design["special"].pop
 
+    def extend_wire():
+        y = die[1] + keepout_size / 2
+        design["wires"].append(("self_test_net", "Metal3", (die[2] - keepout_size, y - 0.1, die[2], y + 0.1)))
+        return design["wires"].pop
+
     def raise_signal_layer():
         value = settings.text("max_signal_layer")
         settings.tcl.setvar("max_signal_layer", "TopMetal1")
@@ -413,6 +434,7 @@ def self_test(settings, masters, routing_layers, design, chains):
     for fault, check, plant in (("a macro turned to R180", "macro orientation", turn_macro),
                                 ("a macro moved into the keep-out", "keep-out cells", move_macro),
                                 ("a supply strap run through the keep-out", "keep-out grid", extend_strap),
+                                ("a signal wire run through the keep-out", "keep-out wires", extend_wire),
                                 ("max_signal_layer set to TopMetal1", "max signal layer", raise_signal_layer),
                                 ("two flip-flops of chain 0 swapped in the list", "scan chain wiring", swap_flops)):
         undo = plant()
@@ -569,11 +591,18 @@ def check_chains(report, settings, design, masters, chains):
         return root
 
     def source(net):
-        """The driver of a net, looking through buffers."""
-        for hop in range(32):
+        """The driver of a net, looking through buffers, delay cells and pairs of inverters; None where
+        an odd number of inverters lies between."""
+        inverted = False
+        for hop in range(64):
             driver = drivers.get(net)
-            if driver is None or driver[0] == "PIN" or not BUFFER.match(components[driver[0]]["master"]):
-                return driver
+            if driver is None or driver[0] == "PIN":
+                return None if inverted else driver
+            master = components[driver[0]]["master"]
+            if INVERTER.match(master):
+                inverted = not inverted
+            elif not BUFFER.match(master):
+                return None if inverted else driver
             net = pin_net.get((driver[0], "A"))
         return None
 
