@@ -11,7 +11,7 @@ SLACK_ROUTED_LAYOUT ?= $(BUILD)/finish
 SLACK_SESSIONS := $(foreach mode,func shift,cts_slow_$(mode) cts_fast_$(mode) grt_slow_$(mode) grt_fast_$(mode) \
 	routed_slow_$(mode) routed_typ_$(mode) routed_fast_$(mode))
 SLACK_TABLES := $(SLACK_SESSIONS:%=$(SLACK_CORRELATION_DIR)/%.tsv)
-SLACK_SESSION_INPUTS := scripts/slack_correlation.tcl scripts/layout_timing.tcl constraints/zsm.sdc flow/settings.tcl
+SLACK_SESSION_INPUTS := scripts/slack_correlation.tcl scripts/layout_timing.tcl constraints/zsm.sdc flow/settings.tcl $(PNR_HOOKS)
 
 .PHONY: slack-correlation
 
@@ -25,7 +25,7 @@ endif
 define slack_session
 	mkdir -p $(@D)
 	rm -f $@.part
-	$(1) SLACK_CORNER=$(firstword $(subst _, ,$*)) ZSM_MODE=$(lastword $(subst _, ,$*)) SLACK_OUT=$@.part \
+	$(1) PNR_HOOKS=$(PNR_HOOKS) SLACK_CORNER=$(firstword $(subst _, ,$*)) ZSM_MODE=$(lastword $(subst _, ,$*)) SLACK_OUT=$@.part \
 		timeout $(CHECK_SECONDS) env $(PNR) scripts/slack_correlation.tcl > $(basename $@).log 2>&1; \
 		status=$$?; test $$status -ne 124 || echo "time-out after $(CHECK_SECONDS) s"; \
 		test $$status -eq 0 || { tail -n 20 $(basename $@).log; exit 1; }

@@ -76,9 +76,25 @@ if {$wires eq "spef"} {
   if {$wires eq "global_routing" && ![grt::have_routes]} {
     error "$layout holds no global routes"
   }
+  # the stage's own estimates: the values fitted for placement where the settings give them, and
+  # from global routing on the hooks' rule-based estimates where the hooks give them
   set ::env(MIN_ROUTING_LAYER) $min_signal_layer
   set ::env(MAX_ROUTING_LAYER) $max_signal_layer
   source $platform_dir/setRC.tcl
+  if {[info exists clock_wire_rc]} {
+    set scale [dict get $corner_capacitance $corner]
+    foreach {kind values} [list -clock $clock_wire_rc -signal $signal_wire_rc] {
+      lassign $values resistance capacitance
+      set_wire_rc $kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+  }
+  if {$wires eq "global_routing" && [info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    set clock_tree_options {}
+    source $::env(PNR_HOOKS)
+    if {[info procs use_rule_estimates] ne ""} {
+      use_rule_estimates
+    }
+  }
   estimate_parasitics -$wires
 }
 
