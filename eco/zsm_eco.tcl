@@ -638,7 +638,7 @@ foreach item $chain_list {
 close $file
 
 # parasitics, one extraction with the capacitance scaled per corner
-extract_parasitics -ext_model_file $extraction_rules
+extract_routed
 write_spef $dir/$top_module.spef
 set file [open $dir/$top_module.spef]
 set text [read $file]

@@ -207,9 +207,41 @@ proc remove_macro_delay {buffer} {
 }
 set rewired {}
 
+# The platform's wire values (setRC.tcl) set every via's resistance a tenth of the technology LEF's
+# (2 ohm a cut on Via1 to Via4 for 20), and the extractor takes it from the database, so that the flow
+# read clock leaves up to 0.3 ns earlier than sign-off's extraction, which uses the LEF's values (run
+# 013). Each extraction therefore sets the cut layers back to the LEF's resistance first.
+proc lef_cut_resistance {lef} {
+  set file [open $lef]
+  set text [read $file]
+  close $file
+  set cuts {}
+  foreach {-> name body} [regexp -all -inline -line -- {^LAYER\s+(\S+)\s*$((?:\n(?!END\s).*)*)} $text] {
+    if {[regexp -line {^\s*TYPE\s+CUT\s*;} $body] && [regexp -line {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $body -> ohms]} {
+      dict set cuts $name $ohms
+    }
+  }
+  if {![dict size $cuts]} {
+    error "no cut layer with a resistance in $lef"
+  }
+  return $cuts
+}
+
+proc extract_routed {} {
+  set tech [ord::get_db_tech]
+  dict for {name ohms} [lef_cut_resistance $::tech_lef] {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      error "no layer $name of $::tech_lef in the database"
+    }
+    $layer setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::extraction_rules
+}
+
 # routed parasitics, one extraction with the capacitance scaled per corner
 proc read_extracted {dir corners} {
-  extract_parasitics -ext_model_file $::extraction_rules
+  extract_routed
   set spef $dir/extracted.spef
   write_spef $spef
   set file [open $spef]
