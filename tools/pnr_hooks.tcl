@@ -12,10 +12,3 @@ proc check_routes {report} {
     error "the global routes will not route clean, see $report"
   }
 }
-
-# From global routing on, estimates foretell the extraction from the kit's rules. With the platform's
-# values per layer, the global routes put clk_core's leaves 0.02 to 0.38 ns late against the routed
-# tree, and with the rules 0.02 to 0.14 ns early, most of them within 0.04 ns of each other (run 012).
-proc use_rule_estimates {} {
-  set_extraction_rules_file $::extraction_rules
-}
