@@ -161,7 +161,8 @@ SIGNOFF_FILES := $(shell python3 -c "import tomllib; print(*tomllib.load(open('s
 
 # the command first, then every project check that it does not make, for the base and then for
 # the revision zsm_eco; each reports, and the target fails at the end if any of them failed
-PROJECT_CHECKS := check-floorplan check-floorplan-routed check-route-slack check-clock-tree scan-shift xcheck eqcheck
+PROJECT_CHECKS := check-floorplan check-floorplan-routed check-route-slack check-clock-tree check-clock-tree-signoff \
+	scan-shift xcheck eqcheck
 
 # SIGNOFF_FLAGS=--release applies the release bars to both revisions (make release).
 SIGNOFF_FLAGS ?=

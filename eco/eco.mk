@@ -134,15 +134,25 @@ eco-xcheck: $(ECO_SYNTH_NETLIST)
 eco-check-clock-tree: $(ECO_DEF)
 	$(MAKE) check-clock-tree CLOCK_TREE_LAYOUT=$(BUILD_ECO)/finish CLOCK_TREE_DIR=$(BUILD_ECO)/checks/clock_tree
 
-# the floorplan checks on the revision's layout, with its own chain list
+# the clock tree check on the parasitics of the revision's sign-off run, as the base's
+ECO_SIGNOFF_PARASITICS ?= build/signoff/zsm_eco/parasitics
+.PHONY: eco-check-clock-tree-signoff
+eco-check-clock-tree-signoff: $(ECO_DEF)
+	$(MAKE) check-clock-tree-signoff CLOCK_TREE_SIGNOFF_DEF=$(ECO_DEF) SIGNOFF_PARASITICS=$(ECO_SIGNOFF_PARASITICS) \
+		CLOCK_TREE_SIGNOFF_DIR=$(BUILD_ECO)/checks/clock_tree_signoff
+
+# the floorplan checks on the revision's layout, with its own chain list; the starting utilization is
+# the base's, whose floorplan the revision keeps
 .PHONY: eco-check-floorplan-routed
 eco-check-floorplan-routed: $(ECO_DEF) $(CHECK_FLOORPLAN)
-	scripts/check_floorplan.py --chains $(BUILD_ECO)/finish/scan_chains.txt $(ECO_DEF)
+	scripts/check_floorplan.py --chains $(BUILD_ECO)/finish/scan_chains.txt \
+		--first-placement $(BUILD)/grid/zsm.def $(ECO_DEF)
 
 # every check goes on after a failing one, and the target fails at the end if any failed
 eco-checks:
 	@failed=""; \
-	for check in eco-equiv eco-check-floorplan-routed eco-scan-shift eco-xcheck eco-check-clock-tree; do \
+	for check in eco-equiv eco-check-floorplan-routed eco-scan-shift eco-xcheck eco-check-clock-tree \
+			eco-check-clock-tree-signoff; do \
 		$(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed"; exit 1; fi

@@ -94,6 +94,26 @@ check-clock-tree: $(CLOCK_TREE_REPORTS)
 	cat $(CLOCK_TREE_DIR)/summary.rpt
 	test "$$(tail -n 1 $(CLOCK_TREE_DIR)/summary.rpt)" = "clock tree: pass"
 
+# The same check on the parasitics of a sign-off run of the same layout. The flow's extraction takes
+# each via at a tenth of the technology LEF's resistance (the platform's wire values set it), and
+# sign-off's at the LEF's own, which reads the registers' clock later (run 013). A sign-off run of
+# another layout leaves SPEF warnings, which fail the reports.
+SIGNOFF_PARASITICS ?= build/signoff/zsm/parasitics
+CLOCK_TREE_SIGNOFF_DIR ?= $(CHECKS_DIR)/clock_tree_signoff
+CLOCK_TREE_SIGNOFF_DEF ?= $(FINAL_DEF)
+
+.PHONY: check-clock-tree-signoff
+check-clock-tree-signoff:
+	rm -rf $(CLOCK_TREE_SIGNOFF_DIR)
+	mkdir -p $(CLOCK_TREE_SIGNOFF_DIR)/layout
+	test -s $(CLOCK_TREE_SIGNOFF_DEF)
+	ln -s $(abspath $(CLOCK_TREE_SIGNOFF_DEF)) $(CLOCK_TREE_SIGNOFF_DIR)/layout/zsm.def
+	for view in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+		test -s $(SIGNOFF_PARASITICS)/$${view#*:}.spef || { echo "missing $(SIGNOFF_PARASITICS)/$${view#*:}.spef" >&2; exit 1; }; \
+		ln -s $(abspath $(SIGNOFF_PARASITICS))/$${view#*:}.spef $(CLOCK_TREE_SIGNOFF_DIR)/layout/zsm_$${view%%:*}.spef; \
+	done
+	$(MAKE) check-clock-tree CLOCK_TREE_LAYOUT=$(CLOCK_TREE_SIGNOFF_DIR)/layout CLOCK_TREE_DIR=$(CLOCK_TREE_SIGNOFF_DIR)
+
 # where clk_core's spread lies: inside the leaves or between them (measures only)
 CLOCK_LEAVES_DIR ?= $(CHECKS_DIR)/clock_leaves
 
