@@ -1,6 +1,6 @@
 # wire estimates from placement against the routed and extracted wires (measures only)
-# WIRE_VALUES=platform measures the platform's own values, trial those of WIRE_CLOCK_RC and
-# WIRE_SIGNAL_RC (kohm and pF per um).
+# WIRE_VALUES=platform measures the platform's own values, fitted the flow's values from the
+# settings, trial those of WIRE_CLOCK_RC and WIRE_SIGNAL_RC (kohm and pF per um).
 WIRE_CORRELATION_DIR ?= $(CHECKS_DIR)/wire_correlation
 WIRE_CORRELATION_LAYOUT ?= $(BUILD)/finish
 WIRE_VALUES ?= platform

@@ -4,8 +4,8 @@ source $repo/scripts/layout_timing.tcl
 set layout $::env(WIRE_LAYOUT)
 set out $::env(WIRE_OUT)
 set values $::env(WIRE_VALUES)
-if {$values ni {platform trial}} {
-  error "WIRE_VALUES must be platform or trial, not $values"
+if {$values ni {platform fitted trial}} {
+  error "WIRE_VALUES must be platform, fitted or trial, not $values"
 }
 file mkdir $out
 
@@ -18,6 +18,14 @@ source $platform_dir/setRC.tcl
 if {$values eq "trial"} {
   foreach {kind variable} {-clock WIRE_CLOCK_RC -signal WIRE_SIGNAL_RC} {
     lassign $::env($variable) resistance capacitance
+    set_wire_rc $kind -resistance $resistance -capacitance [expr {$capacitance * [dict get $corner_capacitance slow]}]
+  }
+}
+# fitted times the estimate with the flow's own values from the settings, as the stages before
+# routing use them
+if {$values eq "fitted"} {
+  foreach {kind values} [list -clock $clock_wire_rc -signal $signal_wire_rc] {
+    lassign $values resistance capacitance
     set_wire_rc $kind -resistance $resistance -capacitance [expr {$capacitance * [dict get $corner_capacitance slow]}]
   }
 }
