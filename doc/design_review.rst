@@ -6,10 +6,10 @@ The plan was reviewed against the requirements alone, by working concrete
 cases through it. Each row gives the failing case, its severity, the fix now
 in the specification, and the test or run that covers it. Rows R1 to R12 come
 from the first review of the plan, rows S1 to S4 from a second reading of the
-plan, rows C1 to C5 from the records of the layout's closure, and rows A1 to
+plan, rows C1 to C6 from the records of the layout's closure, and rows A1 to
 A5 from a review of the plan to recover the area that the closure spent. The
-fixes of rows C1 to C4 and A1 to A5 are not in the layout flow yet: run 012
-tried them, and its trial layouts missed the clock budgets. A cover marked "planned" is not run yet, and run numbers refer to the run records.
+fixes of rows C1 to C4 and A1 to A5 are not in the layout flow yet: runs 012
+and 013 tried them, and row C6, found in run 013, comes first. A cover marked "planned" is not run yet, and run numbers refer to the run records.
 
 .. list-table::
    :header-rows: 1
@@ -104,32 +104,37 @@ tried them, and its trial layouts missed the clock budgets. A cover marked "plan
      - 11,351 hold cells in the final layout (run 011), 72% of them on scan data paths and almost none on a path inside one clock leaf; 10,340 had positive slack without their chain.
      - serious
      - Repair hold once, after routing and the clock trim; scan chains take each clock leaf's flip-flops in a row.
-     - make hold-cells (run 012); trials D to G of run 012 reached 4,720 to 5,340 hold cells but missed the fast clock budgets; planned
+     - make hold-cells (run 012); trials D to G of run 012 reached 4,720 to 5,340 hold cells but missed the fast clock budgets; run 013's flow reached 4,627 but failed sign-off hold (row C6); planned
    * - C2
      - The platform's wire values read clk_core's leaves 1.2 to 2.1 ns late against the extraction (Metal2 and Metal3 at 5.8 and 3.5 times the extraction's 0.44 ohm/um), so the tree builder and the repairs before routing worked on a wrong skew.
      - serious
      - Estimates fitted to the extraction, and the tree balanced on estimates from global routes before hold repair.
-     - make wire-correlation and make slack-correlation (run 012); trials A to H of run 012; planned
+     - make wire-correlation and make slack-correlation (run 012); trials A to H of run 012; run 013: the tree stage's own spread 0.285 ns with the fitted values, but they were fitted on the flow's extraction (row C6); planned
    * - C3
      - The setup and hold margins rest on the uncalibrated estimate (0.3 ns before routing, 0.1 ns of hold).
      - serious
      - Hold margins after routing by leaf length from the flow-to-sign-off difference (0.059 to 0.081 ns at most near failing, run 011) with a guard; the margin before routing from the stages' correlation after calibration.
-     - make slack-correlation (run 012, the figures); planned
+     - make slack-correlation (run 012, the figures); run 013: these margins left -0.045 ns at sign-off, since the flow's extraction under-read the vias (row C6); planned
    * - C4
      - The block has no decap, since decap placed with the fill after routing breaks M1.b.
      - minor
      - Decap on part of the free sites ahead of detailed routing.
-     - trials A to G of run 012 (about 24,000 cells, a fifth of the free sites); no DRC run on them; planned
+     - trials A to G of run 012 and run 013 (about 24,000 cells, a fifth of the free sites); no DRC verdict on them (run 013's sign-off was stopped before its DRC ended); planned
    * - C5
      - Release 1.0 was cut while the clock tree check failed (make release exited 2).
      - serious
      - A release is made only when every check passes, from a clean clone of the commit that holds the recorded sign-off figures.
-     - planned (release 1.1)
+     - planned (release 1.1); make signoff and make release now also run the clock tree check on sign-off's parasitics (row C6), which fails on run 011
+   * - C6
+     - The flow's extraction took every via at a tenth of the technology LEF's resistance, the value that the platform's wire values set in the database, while sign-off's extraction uses the LEF's. The flow read clock arrivals up to 0.3 ns early: run 013's flow read fast hold +0.088 ns where sign-off read -0.045 ns, and run 011's clock tree check passed on parasitics on which, as sign-off extracts them, clk_core spreads 0.388 / 0.272 ns (slow / fast), reaches 1.733 ns at the fast corner and leads the SRAMs by up to 0.749 ns.
+     - serious
+     - Every extraction of the flow sets the cut layers back to the LEF's resistance (written, commit e943b53); the clock tree check also runs on a sign-off run's parasitics (make check-clock-tree-signoff, in make signoff and make release); the tree is rebuilt for a lower insertion delay and the margins are derived again on the corrected extraction.
+     - run 013 (the figures; make check-clock-tree-signoff fails on run 011's layout); the extraction change measured on run 013's flow (latest register 3.498 ns against 3.4 ns); planned
    * - A1
      - Hold cells removed wherever the flow still shows positive hold slack fail sign-off, since the flow reads hold better than sign-off on some endpoints and the revision loads the spare leaf's neighbourhood.
      - serious
      - Recover only down to the derived margins, with more beside the spare leaf, before the revision is built, and accept it on a sign-off of both revisions.
-     - planned
+     - planned; run 013's estimate finds 2,252 of its 4,627 hold cells unneeded with 0.1 ns kept
    * - A2
      - Margins derived from the final flow-to-sign-off difference alone would drop the setup margin before routing to zero.
      - serious
@@ -139,12 +144,12 @@ tried them, and its trial layouts missed the clock budgets. A cover marked "plan
      - Chains reordered after the tree would leave the revision's script, the scan shift and the floorplan check on the stitched list.
      - serious
      - The tree stage reorders and writes the final list, which the scan shift on the final netlist and the revision read; the floorplan check keeps the stitched list on the placed layout, where it is the wiring.
-     - trials D to G of run 012 (the revision's chain compare passed on trial E's base); planned
+     - trials D to G of run 012 and run 013 (the revision's script ran on both bases; on run 013's layout the scan shift on the final netlist and the routed floorplan check with the final list passed, and so did the revision's scan shift); the make variable FINAL_CHAINS, the base's scan shift on its final netlist and the routed floorplan checks are in the project (run 013); the reorder itself is planned
    * - A4
      - Decap after routing breaks M1.b, and decap that takes every free site leaves none for the trim, the repair and the revision.
      - serious
      - Decap ahead of detailed routing on part of the free sites; the revision refills with plain filler only; DRC on both revisions' GDS.
-     - planned
+     - run 013's flow (24,428 decap cells; the revision refilled 53 plain fillers and took out 118); no DRC verdict; planned
    * - A5
      - Area and power as sign-off goals with a miss listed as pending would leave sign-off open, which the release bars refuse.
      - serious

@@ -80,8 +80,19 @@ new flip-flops, ``u_regs.skip_count_q[7]`` (3.003 ns), which hangs from the
 next ungated leaf because the spare leaf had six free slots; the spread is
 then 0.248 ns (0.157 ns fast). Compared with release 1.0 the mean arrival
 of clk_core is 0.25 ns later at the slow corner (2.828 against 2.579 ns) and
-0.11 ns later at the fast one. Sign-off times every path with these
-arrivals, and the Liberty views carry them in their arcs.
+0.11 ns later at the fast one. The Liberty views carry these arrivals in
+their arcs.
+
+These figures, the SPEF views and the Liberty views come from the layout
+flow's own extraction, which takes every via at a tenth of the technology
+LEF's resistance (run 013). Sign-off extracts with the LEF's values and
+times every path with its own, later arrivals. On sign-off's parasitics of
+the base (``make check-clock-tree-signoff``, functional mode), clk_core
+reaches its registers at 2.988-3.376 ns (mean 3.140 ns) at the slow corner
+and 1.460-1.733 ns (mean 1.565 ns) at the fast one, and pclk at
+0.813-0.858 ns and 0.333-0.362 ns. Until the flow extracts as sign-off
+does, a chip's tree balanced to the Liberty views would clock the block's
+registers about 0.3 ns later at the slow corner than the views say.
 
 Port budgets
 ============

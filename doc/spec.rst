@@ -674,6 +674,15 @@ pclk latest arrival            1.3 ns       0.6 ns
 Macro lead over its captures   0.3-0.5 ns   0.1-0.3 ns
 =============================  ===========  ===========
 
+The project's clock tree check measures these figures on the layout flow's
+own parasitics, on which run 011's layouts meet them. That extraction takes
+every via at a tenth of the technology LEF's resistance; on sign-off's
+parasitics, which use the LEF's values, run 011's base spreads clk_core over
+0.388 ns slow and 0.272 ns fast, reaches 1.733 ns at the fast corner and
+leads some SRAMs by 0.749 ns slow and 0.490 ns fast (run 013). The budgets
+are therefore not met as sign-off extracts the block, and ``make signoff``
+checks them on sign-off's parasitics too.
+
 The typical corner has no budget of its own: its figures lie between those
 of the two corners above, and they are measured on the final layout for the
 chip's tree (integration notes, Clocks).

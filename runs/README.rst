@@ -138,3 +138,12 @@ the fix.
      - 1,935 to 1,996 edges over adjusted capacity, routable
      - 0
      - hold cells 11,351 to 4,720 (trial E); clock tree check failed at the fast corner (SRAM leads, then spread 0.205 to 0.212 ns)
+   * - 013
+     - 2c6ede4 (flow), e943b53 (extraction), set back in ba92536
+     - routed trial flows; clock tree check; base sign-off stopped at its failed slack group
+     - +0.109 (sign-off, I2)
+     - 0
+     - -0.045 (sign-off, fast, I2)
+     - 2,045 edges over adjusted capacity, routable
+     - 0
+     - hold cells 11,351 to 4,627 (I2); the flow's extraction took vias at a tenth of the LEF's resistance; on sign-off's parasitics run 011's tree misses the spread, fast insertion and SRAM lead budgets

@@ -1,0 +1,191 @@
+============================================================
+Run 013: hold once after the balance, and the via resistance
+============================================================
+
+Run 012 showed that most of run 011's 11,351 hold cells answered a skew
+that the balance stage removed afterwards. This run tried a flow that keeps
+the balance where run 011 had it, after detailed routing, and repairs hold
+once behind it. The flow cut the hold cells to 4,627 and passed every project
+check, but its sign-off failed hold at the fast corner. The cause was found
+in the flow's extraction: the platform's wire values set every via to a
+tenth of the technology LEF's resistance, and the flow's extractor takes it
+from the database, while sign-off uses the LEF's values. With the LEF's
+values the same flow misses the specification's clock insertion budget, and
+run 011's tree, on sign-off's own parasitics, misses several of the clock
+budgets that the project's check had passed. The layout flow therefore stays
+run 011's (commit ba92536 sets it back); the trial flow is commit 2c6ede4
+with the hooks of b976f45, and the extraction change is e943b53.
+
+Flow tried
+==========
+
+Changes against run 011's flow, each from run 012's measurements:
+
+* No hold repair at the tree stage or at global route. The eco stage
+  repairs hold once, on the extracted wires of the balanced tree, with hold
+  margins by the routed length of the capturing register's clock leaf
+  (0.08 ns, 0.10 ns from 100 um, 0.08 ns from 200 um: run 011's
+  flow-to-sign-off difference near failing endpoints, 0.059 / 0.081 / 0.056 /
+  0.059 ns, plus 0.02 ns), and locks the tree's cells while it legalizes.
+* Scan chains reordered by clock leaf at the tree stage (hops between
+  leaves 15,268 -> 4,830), with the final list in ``cts/scan_chains.txt``
+  for the revision, the scan shift on the final netlist and the routed
+  floorplan check.
+* Placement estimates with the wire values fitted to run 011's extraction,
+  and from global routing on the kit's extraction rules (hook
+  ``use_rule_estimates``).
+* Decap before detailed routing on a fifth of the free area (24,428 cells,
+  271,108 um2).
+* The balance stage's procedures in ``flow/clock_balance.tcl``, with the
+  SRAM lead trim against both corners (run 012). A fault of that trim was
+  found and mended in this run: to try the removal of a delay buffer it
+  took the buffer out and put a new one in, which left the new net unrouted
+  when the round changed nothing else (20 opens in the eco stage's
+  extraction of the first build).
+
+Two builds from run 011's netlist at eight threads: I1 with the platform's
+wire values before routing, I2 with the fitted values and the rule-based
+estimates (the flow of 2c6ede4; a second build of that commit gave the same
+DEFs from routing to the final layout).
+
+==================================  ====================  ====================
+Figure (flow's extraction)          I1 (platform values)  I2 (2c6ede4)
+==================================  ====================  ====================
+tree stage, clk_core slow (own      2.804-3.252 (0.448)   2.699-2.984 (0.285)
+estimate), ns
+routed, before the balance, slow    2.339-2.929 (0.590)   2.559-3.175 (0.616)
+balance cells                       132                   165
+eco stage cells                     4,635                 4,623
+flow, slow setup / fast hold, ns    +0.063 / +0.081       +0.088 / +0.088
+``make check-clock-tree``           pass                  pass
+clk_core spread slow / fast, ns     0.288 / 0.168         0.266 / 0.181
+clk_core insertion slow / fast, ns  3.052 / 1.409         3.282 / 1.362
+hold cells (``make hold-cells``)    4,662                 4,627
+==================================  ====================  ====================
+
+On I2's layout, the floorplan check on the routed layout, the route slack
+check, the scan shift on the final netlist (SCAN PASS), the four-state
+reset check (XCHECK PASS), both equivalence proofs (exit 0) and the clock
+tree check passed. On the revision built on it (63 cells added, 1 moved)
+both equivalence proofs, the scan shift, the reset check and the clock tree
+check passed; its routed floorplan check could not run, since it looked
+for the first placement beside the revision's own layout (mended in
+eco/eco.mk before any later run).
+
+Hold cells of I2 against run 011 (``make hold-cells``):
+
+==========================  =========  =========
+Cells                       run 011    I2
+==========================  =========  =========
+hold cells                  11,351     4,627
+scan data                   8,197      2,144
+functional data             2,219      1,423
+SRAM inputs                 898        1,039
+output ports                27         20
+clock gate enable           4          0
+reset                       4          1
+scan enable                 2          0
+binding fast_func           10,826     4,344
+binding fast_shift          523        283
+not needed by the estimate  10,340     3,591
+of these, 0.1 ns kept       6,330      2,252
+==========================  =========  =========
+
+Sign-off of I2
+==============
+
+``signoff run signoff/zsm.toml --record`` on I2's base was stopped after
+its slack group had failed (the run had passed 22 groups, power among
+them); nothing of it was recorded. Its timing tables::
+
+  func  slow  setup +0.109  hold +0.193     shift  slow  setup +1.881  hold +0.193
+  func  typ   setup +2.075  hold +0.045     shift  typ   setup +4.203  hold +0.045
+  func  fast  setup +2.626  hold -0.045     shift  fast  setup +5.502  hold -0.045
+
+The five failing endpoints (-0.045 to -0.009 ns) are a scan input and data
+inputs of the FFT, whose capture clock sign-off reads up to 0.32 ns later
+than the flow did: the worst path, timed in a one-off session at the fast
+corner (not a project script), had a clock network delay of 1.078 ns at
+launch and 1.238 ns at capture on the flow's SPEF, and 1.245 and 1.573 ns on
+sign-off's.
+
+The via resistance
+==================
+
+The flow's SPEF of clknet_5_7_0_clk_core summed 772 ohm of resistors and
+sign-off's 2,212 ohm, with the same capacitance. The platform's wire values
+(``setRC.tcl``) set the cut layers Via1 to Via4 at 2.0e-3 kohm, TopVia1 at
+0.4e-3 and TopVia2 at 0.22e-3, a tenth of the technology LEF's 20, 4 and
+2.2 ohm, and the database keeps them for extraction; sign-off's extraction
+sets the LEF's values. Extracted again with the LEF's values, the same net
+summed 2,194 ohm. Run 012's wire correlation fitted "about 2 ohm a via" for
+the same reason; its per-layer figures are of the flow's extraction, not of
+sign-off's.
+
+Run 011's final layout, timed by the project's clock tree check on
+sign-off's parasitics of run 011 (``make check-clock-tree-signoff
+SIGNOFF_PARASITICS=build/signoff/s011/parasitics``, functional mode):
+
+==========================  =====================  =====================  ========
+Figure                      flow's SPEF (run 011)  sign-off's SPEF        budget
+==========================  =====================  =====================  ========
+clk_core slow               2.754-2.969 (0.215)    2.988-3.376 (0.388)    0.35
+clk_core fast               1.231-1.390 (0.159)    1.460-1.733 (0.272)    0.20
+clk_core insertion fast     1.390                  1.733                  1.5
+SRAM leads slow             0.342-0.439            0.336-0.749            0.3-0.5
+SRAM leads fast             0.117-0.244            0.133-0.490            0.1-0.3
+==========================  =====================  =====================  ========
+
+So run 011's clock tree check passed on parasitics that read every via at a
+tenth of its resistance. Sign-off's timing, which uses its own parasitics,
+still passes on run 011 (setup +0.227 ns, hold +0.078 ns), but the
+specification's clock budgets are not met on them, and the hand-off SPEF
+and Liberty views of run 011 carry the flow's extraction.
+
+I2's flow rebuilt with the LEF's via resistance in every extraction (commit
+e943b53, from the balance stage on):
+
+=======================================  ===================
+Figure                                   LEF's via values
+=======================================  ===================
+routed, before the balance, slow         2.693-3.368 (0.675)
+after the balance, slow / fast           3.198-3.498 (0.300) / 1.211-1.390 (0.179)
+balance cells                            239
+eco stage cells                          5,788
+flow, slow setup / fast hold, ns         +0.071 / +0.086
+=======================================  ===================
+
+The latest register rose from 3.368 to 3.498 ns during the balance, past
+the specification's 3.4 ns: the copies that delay a branch come out later
+once routed than their estimate. A trial that kept the delayed branches
+0.10 ns under the first latest register ended at 3.419 ns with 0.340 ns of
+slow spread and 0.261 ns of fast spread. Both miss the budgets, and the slow
+setup slack (+0.071 ns in the flow, now read as sign-off reads it) is under
+the plan's +0.10 ns. None of these layouts was signed off.
+
+Wire estimates on I2
+====================
+
+``make wire-correlation`` on I2's final layout (the flow's extraction):
+platform values read clk_core's leaves -0.046 to +1.226 ns late (median
++0.586, 52 of 3,440 within 0.1 ns); the fitted values -0.556 to -0.024 ns
+(median -0.190, 463 of 3,440 within 0.1 ns), against run 011's trial figure
+of +0.026 ns at the median. Both rest on the flow's extraction with a tenth
+of the vias' resistance, so neither calibrates against sign-off.
+
+What this leaves
+================
+
+* The flow's extraction, and with it the balance, the repairs after
+  routing, the clock tree check and the hand-off SPEF and Liberty views,
+  must take the vias at the LEF's resistance. The change is written and
+  measured (e943b53), but with it the tree that the builder and the balance
+  make misses the insertion budget, so it cannot land alone.
+* The tree then needs a lower insertion delay: the latest register of the
+  builder's routed tree is already at 3.368 ns, 0.032 ns under the budget,
+  before any balance.
+* The wire values fitted for placement, the hold margins by leaf length and
+  the setup margin before routing were all derived on the flow's
+  extraction, and need deriving again on the LEF's values.
+* Hold cells: the flow of I2 shows the way to the target (4,627), but with
+  the LEF's via values its eco stage added 5,788 cells.
