@@ -681,7 +681,11 @@ parasitics, which use the LEF's values, run 011's base spreads clk_core over
 0.388 ns slow and 0.272 ns fast, reaches 1.733 ns at the fast corner and
 leads some SRAMs by 0.749 ns slow and 0.490 ns fast (run 013). The budgets
 are therefore not met as sign-off extracts the block, and ``make signoff``
-checks them on sign-off's parasitics too.
+checks them on sign-off's parasitics too. With the LEF's via values in the
+flow's own extraction, run 011's flow meets the slow corner's budgets but
+its latest register reaches 1.638 ns at the fast corner against 3.269 ns at
+the slow one: half, not the 45% assumed above, since wires and vias slow
+down less than cells (run 013).
 
 The typical corner has no budget of its own: its figures lie between those
 of the two corners above, and they are measured on the final layout for the

@@ -136,32 +136,66 @@ SRAM leads slow             0.342-0.439            0.336-0.749            0.3-0.
 SRAM leads fast             0.117-0.244            0.133-0.490            0.1-0.3
 ==========================  =====================  =====================  ========
 
+The revision of run 011 on its own sign-off parasitics (``make
+eco-check-clock-tree-signoff ECO_SIGNOFF_PARASITICS=build/signoff/s011eco/parasitics``)
+reads the same: clk_core spread 0.389 / 0.273 ns, insertion 3.377 / 1.733 ns,
+SRAM leads up to 0.755 / 0.493 ns (slow / fast); the check fails at both
+corners in both modes, and passes at the typical corner, which has no
+budget.
+
 So run 011's clock tree check passed on parasitics that read every via at a
 tenth of its resistance. Sign-off's timing, which uses its own parasitics,
 still passes on run 011 (setup +0.227 ns, hold +0.078 ns), but the
 specification's clock budgets are not met on them, and the hand-off SPEF
 and Liberty views of run 011 carry the flow's extraction.
 
-I2's flow rebuilt with the LEF's via resistance in every extraction (commit
-e943b53, from the balance stage on):
+Five builds with the LEF's via resistance in every extraction (the change of
+commit e943b53), each from run 011's netlist at eight threads; the clock
+figures of the balance stage are its own (late arrivals at the slow corner,
+early ones at the fast corner):
 
-=======================================  ===================
-Figure                                   LEF's via values
-=======================================  ===================
-routed, before the balance, slow         2.693-3.368 (0.675)
-after the balance, slow / fast           3.198-3.498 (0.300) / 1.211-1.390 (0.179)
-balance cells                            239
-eco stage cells                          5,788
-flow, slow setup / fast hold, ns         +0.071 / +0.086
-=======================================  ===================
+* V: I2's flow (fitted values, rule-based estimates, decap, hold once).
+* T1: V, with the delayed branches kept 0.10 ns under the first latest
+  register.
+* R1: I1's flow (platform values, decap, hold once).
+* R2: run 011's flow (hold repaired at the tree and at global route as
+  well, run 011's balance stage, no decap, platform values).
+* R3: R1 without decap and with 0.12 ns of setup margin after routing.
 
-The latest register rose from 3.368 to 3.498 ns during the balance, past
-the specification's 3.4 ns: the copies that delay a branch come out later
-once routed than their estimate. A trial that kept the delayed branches
-0.10 ns under the first latest register ended at 3.419 ns with 0.340 ns of
-slow spread and 0.261 ns of fast spread. Both miss the budgets, and the slow
-setup slack (+0.071 ns in the flow, now read as sign-off reads it) is under
-the plan's +0.10 ns. None of these layouts was signed off.
+=====  ==============  ====================  ==============  =======  =========  ===============
+Build  routed latest,  after the balance,    balance cells   eco      flow slow  flow fast hold
+       slow, ns        slow / fast, ns                       cells    setup, ns  ns
+=====  ==============  ====================  ==============  =======  =========  ===============
+V      3.368           3.198-3.498 /         239             5,788    +0.071     +0.086
+                       1.211-1.390
+T1     3.368           3.079-3.419 /         208             5,136    +0.061     +0.076
+                       1.160-1.420
+R1     3.289           3.122-3.443 /         181             5,638    +0.076     +0.015
+                       1.317-1.545
+R2     3.242           3.075-3.274 /         232             4,838    +0.033     +0.095
+                       1.262-1.435
+R3     3.288           3.119-3.421 /         178             5,020    +0.127     +0.060
+                       1.309-1.525
+=====  ==============  ====================  ==============  =======  =========  ===============
+
+``make check-clock-tree`` on R2, whose parasitics are now read as sign-off
+reads them: slow spread 0.194 ns, insertion 3.269 ns, SRAM leads 0.331 to
+0.430 ns, all within budget; fast spread 0.195 ns (budget 0.20), but fast
+insertion 1.638 ns (budget 1.5) and the highest fast SRAM lead 0.328 ns
+(window 0.1 to 0.3). So with the kit's via resistance the fast corner's
+insertion binds: the routed tree's latest register comes out at half its
+slow-corner arrival, not the 45% that the specification assumed when it
+scaled the fast budgets with the cell delays, since wires and vias slow
+down less than cells from the fast to the slow corner.
+
+In the flows that repair hold once, the balance raised the latest register
+over the routed tree's by 0.13 to 0.16 ns (V, R1, R3), and by 0.05 ns in T1
+with its guard; in R2, whose
+tree already carried the hold cells of the tree stage and of global route
+and which uses run 011's balance stage, by 0.03 ns. Decap is not the cause
+(R1 with decap and R3 without end at 3.443 and 3.421 ns); why the
+balance's copies come out later than estimated in those flows was not
+traced. None of these layouts was signed off.
 
 Wire estimates on I2
 ====================
@@ -181,9 +215,11 @@ What this leaves
   must take the vias at the LEF's resistance. The change is written and
   measured (e943b53), but with it the tree that the builder and the balance
   make misses the insertion budget, so it cannot land alone.
-* The tree then needs a lower insertion delay: the latest register of the
-  builder's routed tree is already at 3.368 ns, 0.032 ns under the budget,
-  before any balance.
+* The tree then needs a lower insertion delay at the fast corner: with
+  the LEF's via values, run 011's own flow (R2) meets every slow budget and
+  the fast spread, but reaches 1.638 ns at the fast corner against 1.5 ns.
+  The flows that repair hold once also need a balance that does not raise
+  the latest register (0.13 to 0.16 ns in V, R1 and R3).
 * The wire values fitted for placement, the hold margins by leaf length and
   the setup margin before routing were all derived on the flow's
   extraction, and need deriving again on the LEF's values.
