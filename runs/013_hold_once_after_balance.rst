@@ -188,6 +188,12 @@ slow-corner arrival, not the 45% that the specification assumed when it
 scaled the fast budgets with the cell delays, since wires and vias slow
 down less than cells from the fast to the slow corner.
 
+The same check on R3 failed at both corners: slow insertion 3.433 ns, fast
+insertion 1.739 ns, fast spread 0.243 ns, highest fast SRAM lead 0.305 ns.
+A sixth build, R2 with the tree builder limited to sg13g2_buf_4 to _16 and
+0.12 ns of setup margin after routing, stopped at the tree stage with an
+SRAM lead of 0.298 ns (window 0.3 to 0.5 ns), so it gave no clock figures.
+
 In the flows that repair hold once, the balance raised the latest register
 over the routed tree's by 0.13 to 0.16 ns (V, R1, R3), and by 0.05 ns in T1
 with its guard; in R2, whose
