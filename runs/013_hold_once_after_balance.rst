@@ -192,7 +192,17 @@ The same check on R3 failed at both corners: slow insertion 3.433 ns, fast
 insertion 1.739 ns, fast spread 0.243 ns, highest fast SRAM lead 0.305 ns.
 A sixth build, R2 with the tree builder limited to sg13g2_buf_4 to _16 and
 0.12 ns of setup margin after routing, stopped at the tree stage with an
-SRAM lead of 0.298 ns (window 0.3 to 0.5 ns), so it gave no clock figures.
+SRAM lead of 0.298 ns (window 0.3 to 0.5 ns), and a seventh, R2 with the
+tree builder's buffers placed at most 150 um apart along its wires
+(``-distance_between_buffers 150`` in the hooks), stopped there with an SRAM
+lead of 3.399 ns; neither gave clock figures.
+
+On R2's layout, the latest register's clock path at the fast corner (a
+one-off timing session, not a project script) spends 0.292 and 0.415 ns of
+its 1.638 ns in two stages near the root, clkbuf_2_1_0_clk_core and
+clkbuf_3_2_0_clk_core, whose sg13g2_buf_16 drivers see small slews (0.034
+and 0.042 ns): the delay is the resistance of long trunk wires and their
+vias, which the tree builder left without repeaters.
 
 In the flows that repair hold once, the balance raised the latest register
 over the routed tree's by 0.13 to 0.16 ns (V, R1, R3), and by 0.05 ns in T1
@@ -223,7 +233,8 @@ What this leaves
   make misses the insertion budget, so it cannot land alone.
 * The tree then needs a lower insertion delay at the fast corner: with
   the LEF's via values, run 011's own flow (R2) meets every slow budget and
-  the fast spread, but reaches 1.638 ns at the fast corner against 1.5 ns.
+  the fast spread, but reaches 1.638 ns at the fast corner against 1.5 ns,
+  0.71 ns of it in two unbuffered trunk wires near the root.
   The flows that repair hold once also need a balance that does not raise
   the latest register (0.13 to 0.16 ns in V, R1 and R3).
 * The wire values fitted for placement, the hold margins by leaf length and
