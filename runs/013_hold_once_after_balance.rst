@@ -194,8 +194,9 @@ A sixth build, R2 with the tree builder limited to sg13g2_buf_4 to _16 and
 0.12 ns of setup margin after routing, stopped at the tree stage with an
 SRAM lead of 0.298 ns (window 0.3 to 0.5 ns), and a seventh, R2 with the
 tree builder's buffers placed at most 150 um apart along its wires
-(``-distance_between_buffers 150`` in the hooks), stopped there with an SRAM
-lead of 3.399 ns; neither gave clock figures.
+(``-distance_between_buffers 150`` in the hooks), stopped there too: its
+tree ran to 23 levels of buffers, and the SRAM leads came out at 1.5 to
+5.1 ns at the tree stage. Neither gave routed clock figures.
 
 On R2's layout, the latest register's clock path at the fast corner (a
 one-off timing session, not a project script) spends 0.292 and 0.415 ns of
