@@ -15,7 +15,6 @@ MANUFACTURING_GRID = 0.005
 MACRO_ORIENTS = {"N": "R0", "FS": "MX"}
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"sg13g2_inv_")
-INVERTER = re.compile(r"sg13g2_inv_")
 
 
 class Settings:

@@ -24,8 +24,11 @@ if {$values eq "trial"} {
 # fitted times the estimate with the flow's own values from the settings, as the stages before
 # routing use them
 if {$values eq "fitted"} {
-  foreach {kind values} [list -clock $clock_wire_rc -signal $signal_wire_rc] {
-    lassign $values resistance capacitance
+  if {![info exists clock_wire_rc] || ![info exists signal_wire_rc]} {
+    error "WIRE_VALUES=fitted: the settings give no clock_wire_rc and signal_wire_rc"
+  }
+  foreach {kind pair} [list -clock $clock_wire_rc -signal $signal_wire_rc] {
+    lassign $pair resistance capacitance
     set_wire_rc $kind -resistance $resistance -capacitance [expr {$capacitance * [dict get $corner_capacitance slow]}]
   }
 }
