@@ -243,3 +243,7 @@ What this leaves
   extraction, and need deriving again on the LEF's values.
 * Hold cells: the flow of I2 shows the way to the target (4,627), but with
   the LEF's via values its eco stage added 5,788 cells.
+* Run 011's balance stage has the same way of trying a delay buffer's
+  removal as the trial code had before it was mended here (take it out, add
+  a new one back); run 011's layouts route and extract clean, and mending it
+  there would rename cells of the signed-off layouts.
