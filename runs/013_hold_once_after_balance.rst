@@ -224,6 +224,23 @@ platform values read clk_core's leaves -0.046 to +1.226 ns late (median
 of +0.026 ns at the median. Both rest on the flow's extraction with a tenth
 of the vias' resistance, so neither calibrates against sign-off.
 
+IHP's extra DRC rules
+=====================
+
+``signoff run signoff/zsm_extra_drc.toml --only drc --out
+build/signoff/extra-drc13`` on the GDS that ``make gds`` builds from run
+011's final base DEF, alone on the machine after a first start had failed
+on a full disk (excerpt of its report; the last line stands for the same
+line in each of the six deck logs)::
+
+  PASS  drc          3 of 3 items passed, 6265 s
+  gds/wires   0 shapes of the database are missing from the GDS
+  gds/cells   0 cells differ between the GDS and the database
+  deck        ran 862 KLayout rules
+  extra0 to extra5: Number of DRC errors for maximum rule set: 0
+
+The revision's GDS was not run with these rules.
+
 What this leaves
 ================
 
