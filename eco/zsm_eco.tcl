@@ -15,9 +15,7 @@ foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
 read_db $base_dir/$top_module.odb
-set ::env(MIN_ROUTING_LAYER) $min_signal_layer
-set ::env(MAX_ROUTING_LAYER) $max_signal_layer
-source $platform_dir/setRC.tcl
+set_wire_values {slow fast}
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $base_dir/${top_module}_$corner.spef
@@ -28,6 +26,9 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
+}
+if {[info procs use_rule_estimates] ne ""} {
+  use_rule_estimates
 }
 
 set db [ord::get_db]
@@ -54,15 +55,6 @@ proc report_slack {label} {
 
 report_slack base
 
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
 proc mean_place {insts} {
   set x 0.0
   set y 0.0
@@ -76,16 +68,6 @@ proc mean_place {insts} {
 
 proc db_name {name} {
   return [string map {[ \\[ ] \\]} $name]
-}
-
-proc loads {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend found $iterm
-    }
-  }
-  return $found
 }
 
 # buffers and inverters that repair put into nets
@@ -429,30 +411,11 @@ proc take_slot {pool place {preferred ""}} {
 # The ungated part of clk_core is what the port reaches through tree buffers alone. The new flip-flops fill
 # the spare leaf first. Any left over goes beside the nearest pin of another ungated leaf with a free slot,
 # because a long new wire on a small leaf buffer delays that leaf's own registers.
-set tree_nets {}
-set queue [list [port_net clk_core]]
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  lappend tree_nets $net
-  foreach iterm [loads $net] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] in $clock_buffers} {
-      lappend queue [[$inst findITerm X] getNet]
-    }
-  }
-}
+set tree_nets [tree_nets clk_core]
 set leaves {}
 foreach net $tree_nets {
-  set leaf 1
-  foreach iterm [loads $net] {
-    set master [[$iterm getInst] getMaster]
-    if {[$master getName] in $clock_buffers || [$master getName] in $clock_cells || [$master isBlock]} {
-      set leaf 0
-      break
-    }
-  }
   set free [expr {$clock_leaf_fanout - [llength [loads $net]]}]
-  if {$leaf && $free > 0} {
+  if {[is_leaf $net] && $free > 0} {
     add_to_pool leaves $net $free
   }
 }
@@ -675,7 +638,7 @@ foreach item $chain_list {
 close $file
 
 # parasitics, one extraction with the capacitance scaled per corner
-extract_parasitics -ext_model_file $extraction_rules
+extract_routed
 write_spef $dir/$top_module.spef
 set file [open $dir/$top_module.spef]
 set text [read $file]

@@ -48,15 +48,33 @@ proc port_net {name} {
   return [$bterm getNet]
 }
 
-# slow corner, the layout constraints and the platform's wire values
+# Estimates take the platform's values per layer (setRC.tcl). Where the settings give fitted values
+# (clock_wire_rc and signal_wire_rc), estimates from placement take those instead, with the capacitance
+# of each corner's extraction; the settings give none at present.
+proc set_wire_values {corners} {
+  set ::env(MIN_ROUTING_LAYER) $::min_signal_layer
+  set ::env(MAX_ROUTING_LAYER) $::max_signal_layer
+  source $::platform_dir/setRC.tcl
+  if {![info exists ::clock_wire_rc]} {
+    return
+  }
+  foreach corner $corners {
+    set scale [dict get $::corner_capacitance $corner]
+    set options [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach {kind values} [list -clock $::clock_wire_rc -signal $::signal_wire_rc] {
+      lassign $values resistance capacitance
+      set_wire_rc $kind {*}$options -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+  }
+}
+
+# slow corner, the layout constraints and the wire values
 proc load_timing {} {
   foreach lib $::slow_libs {
     read_liberty $lib
   }
   read_sdc $::env(FLOW_SDC)
-  set ::env(MIN_ROUTING_LAYER) $::min_signal_layer
-  set ::env(MAX_ROUTING_LAYER) $::max_signal_layer
-  source $::platform_dir/setRC.tcl
+  set_wire_values slow
 }
 
 proc snap_down {value origin pitch} {
@@ -98,9 +116,136 @@ proc east_column_bottom {core_y core_height} {
   return [snap_down [expr {$core_y + $core_height - $height}] $core_y [row_height]]
 }
 
+# clock trees
+
+proc center {object} {
+  set box [$object getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# the ungated part of a tree: nets that the port reaches through tree buffers alone
+proc tree_nets {port} {
+  set queue [list [port_net $port]]
+  set found {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend found $net
+    foreach iterm [loads $net] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] in $::clock_buffers} {
+        lappend queue [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc is_leaf {net} {
+  foreach iterm [loads $net] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] in $::clock_buffers || [$master getName] in $::clock_cells || [$master isBlock]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A macro's lead is trimmed by delay buffers between its own clock buffer and the tree net that feeds it.
+# SUFFIX keeps the names of each stage apart.
+proc add_macro_delay {buffer master suffix} {
+  set block [ord::get_db_block]
+  set input [$buffer findITerm A]
+  set tap [$input getNet]
+  set name [$buffer getName]_$suffix[incr ::macro_delay_count]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $delay setLocation {*}[$buffer getLocation]
+  $delay setPlacementStatus PLACED
+  $buffer setDoNotTouch 0
+  $input disconnect
+  $input connect $net
+  $buffer setDoNotTouch 1
+  [$delay findITerm A] connect $tap
+  [$delay findITerm X] connect $net
+  $delay setDoNotTouch 1
+  return $delay
+}
+set macro_delay_count 0
+
+# the delay buffer next above a macro's clock buffer comes out; the name, or nothing where there is none
+proc remove_macro_delay {buffer} {
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match [$buffer getName]_delay* [[$driver getInst] getName]]} {
+    return ""
+  }
+  set delay [$driver getInst]
+  set name [$delay getName]
+  set feed [[$delay findITerm A] getNet]
+  # the feed keeps its pin count, so a stage that routes by pin count names it by hand
+  dict set ::rewired [$feed getName] 1
+  $buffer setDoNotTouch 0
+  $input disconnect
+  $input connect $feed
+  $buffer setDoNotTouch 1
+  $delay setDoNotTouch 0
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $net
+  return $name
+}
+set rewired {}
+
+# The platform's wire values (setRC.tcl) set every via's resistance a tenth of the technology LEF's
+# (2 ohm a cut on Via1 to Via4 for 20), and the extractor takes it from the database, so that the flow
+# read clock leaves up to 0.3 ns earlier than sign-off's extraction, which uses the LEF's values (run
+# 013). Each extraction therefore sets the cut layers back to the LEF's resistance first.
+proc lef_cut_resistance {lef} {
+  set file [open $lef]
+  set text [read $file]
+  close $file
+  set cuts {}
+  foreach {-> name body} [regexp -all -inline -line -- {^LAYER\s+(\S+)\s*$((?:\n(?!END\s).*)*)} $text] {
+    if {[regexp -line {^\s*TYPE\s+CUT\s*;} $body] && [regexp -line {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $body -> ohms]} {
+      dict set cuts $name $ohms
+    }
+  }
+  if {![dict size $cuts]} {
+    error "no cut layer with a resistance in $lef"
+  }
+  return $cuts
+}
+
+proc extract_routed {} {
+  set tech [ord::get_db_tech]
+  dict for {name ohms} [lef_cut_resistance $::tech_lef] {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      error "no layer $name of $::tech_lef in the database"
+    }
+    $layer setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::extraction_rules
+}
+
 # routed parasitics, one extraction with the capacitance scaled per corner
 proc read_extracted {dir corners} {
-  extract_parasitics -ext_model_file $::extraction_rules
+  extract_routed
   set spef $dir/extracted.spef
   write_spef $spef
   set file [open $spef]

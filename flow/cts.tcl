@@ -9,9 +9,7 @@ foreach lib $fast_libs {
 }
 read_stage resize
 read_sdc $::env(FLOW_SDC)
-set ::env(MIN_ROUTING_LAYER) $min_signal_layer
-set ::env(MAX_ROUTING_LAYER) $max_signal_layer
-source $platform_dir/setRC.tcl
+set_wire_values {slow fast}
 set_dont_use $dont_use_cells
 set clock_tree_options {}
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
@@ -21,15 +19,6 @@ if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dir [stage_dir cts]
-
-proc center {object} {
-  set box [$object getBBox]
-  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
 
 proc late_arrival {iterm} {
   return [get_property [get_pins [$iterm getName]] arrival_max_rise]
@@ -65,42 +54,112 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_leaf_fanout {*}$clock_tree_options
 estimate_parasitics -placement
 
-# the ungated part of a tree: nets that the port reaches through tree buffers alone
-proc tree_nets {port} {
-  set queue [list [port_net $port]]
-  set found {}
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    lappend found $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [[$inst getMaster] getName] in $::clock_buffers} {
-        lappend queue [[$inst findITerm X] getNet]
+# scan chains by clock leaf
+# A hop between two leaves needs hold cells wherever the capturing leaf is the later one, while a hop
+# inside a leaf needs none (run 012). Each chain therefore takes all flip-flops of a leaf in a row, where
+# the chain as stitched first reaches the leaf, which adds a tenth to the chain's wire. The chain keeps
+# its members, its first and last flip-flops and so its ports, and the ends that stitching kept off
+# synchronizers.
+proc read_chains {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set chains {}
+  foreach block [regexp -all -inline {chain \d+ \S+ \d+\n[^\n]+(?:\n[^\n]+)*} $text] {
+    set lines [split $block \n]
+    lassign [lindex $lines 0] word index root count
+    set names [lrange $lines 1 end]
+    if {[llength $names] != $count} {
+      error "chain $index of $path lists [llength $names] flip-flops, not $count"
+    }
+    lappend chains [list $index $root $names]
+  }
+  if {[llength $chains] != $::scan_chain_count} {
+    error "$path lists [llength $chains] chains, not $::scan_chain_count"
+  }
+  return $chains
+}
+
+proc leaf_order {insts} {
+  set first [[[lindex $insts 0] findITerm CLK] getNet]
+  set last [[[lindex $insts end] findITerm CLK] getNet]
+  set groups [dict create $first {}]
+  foreach inst [lrange $insts 1 end-1] {
+    dict lappend groups [[$inst findITerm CLK] getNet] $inst
+  }
+  set tail {}
+  if {$last ne $first && [dict exists $groups $last]} {
+    set tail [dict get $groups $last]
+    dict unset groups $last
+  }
+  set order [list [lindex $insts 0]]
+  dict for {leaf members} $groups {
+    lappend order {*}$members
+  }
+  return [concat $order $tail [list [lindex $insts end]]]
+}
+
+# repair buffers that fed a scan input alone go with it
+proc remove_unloaded_buffers {net} {
+  if {[llength [$net getBTerms]] > 0 || [llength [loads $net]] > 0} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set inst [$driver getInst]
+  if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+    return 0
+  }
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  return [expr {1 + [remove_unloaded_buffers $input]}]
+}
+
+set chains [read_chains $build_dir/place/scan_chains.txt]
+set list_file [open $dir/scan_chains.txt w]
+set hops_before 0
+set hops_after 0
+set removed 0
+foreach item $chains {
+  lassign $item index root names
+  set insts {}
+  foreach name $names {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+      error "no flip-flop $name of chain $index"
+    }
+    lappend insts $inst
+  }
+  set order [leaf_order $insts]
+  foreach list [list $insts $order] count {hops_before hops_after} {
+    foreach a [lrange $list 0 end-1] b [lrange $list 1 end] {
+      if {[[$a findITerm CLK] getNet] ne [[$b findITerm CLK] getNet]} {
+        incr $count
       }
     }
   }
-  return $found
-}
-
-proc loads {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend found $iterm
+  set previous [[[lindex $insts 0] findITerm SCD] getNet]
+  foreach inst $order {
+    set scan_input [$inst findITerm SCD]
+    set old [$scan_input getNet]
+    if {$old ne $previous} {
+      $scan_input disconnect
+      $scan_input connect $previous
+      incr removed [remove_unloaded_buffers $old]
     }
+    set previous [[$inst findITerm Q] getNet]
   }
-  return $found
-}
-
-proc is_leaf {net} {
-  foreach iterm [loads $net] {
-    set master [[$iterm getInst] getMaster]
-    if {[$master getName] in $::clock_buffers || [$master getName] in $::clock_cells || [$master isBlock]} {
-      return 0
-    }
+  puts $list_file "chain $index $root [llength $order]"
+  foreach inst $order {
+    puts $list_file [plain_name $inst]
   }
-  return 1
+  puts $list_file ""
 }
+close $list_file
+puts "cts: scan hops between leaves $hops_before before, $hops_after after; $removed buffers removed"
 
 # clock gates drive subtrees of their own
 set gates 0
@@ -244,6 +303,20 @@ dict for {inst iterms} $macro_clocks {
   set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] clkbuf_macro_$index]
   $buffer setLocation [dbu [lindex $place 0]] [dbu [lindex $place 1]]
   $buffer setPlacementStatus PLACED
+  set driver [$feed getFirstOutput]
+  if {$driver ne "NULL" && [distance [center [$driver getInst]] $place] > $macro_tap_distance} {
+    set tap_net [odb::dbNet_create $block clknet_macro_${index}_tap]
+    $tap_net setSigType CLOCK
+    set tap [odb::dbInst_create $block [$db findMaster $macro_tap_buffer] clkbuf_macro_${index}_tap]
+    $tap setLocation {*}[[$driver getInst] getLocation]
+    $tap setPlacementStatus PLACED
+    [$tap findITerm A] connect $feed
+    [$tap findITerm X] connect $tap_net
+    $tap setDoNotTouch 1
+    puts [format "cts: %s fed through %s beside %s, %.0f um away" [plain_name $inst] [$tap getName] \
+      [[$driver getInst] getName] [distance [center [$driver getInst]] $place]]
+    set feed $tap_net
+  }
   [$buffer findITerm A] connect $feed
   [$buffer findITerm X] connect $net
   $buffer setDoNotTouch 1
@@ -257,67 +330,26 @@ dict for {inst iterms} $macro_clocks {
 detailed_placement
 estimate_parasitics -placement
 
-# a lead still too long with the weakest buffer gets one more buffer ahead of it
-proc add_macro_delay {inst buffer} {
-  set block [ord::get_db_block]
-  set name [$buffer getName]_delay[incr ::macro_delay_count]
-  set input [$buffer findITerm A]
-  set tap [$input getNet]
-  set net [odb::dbNet_create $block clknet_$name]
-  $net setSigType CLOCK
-  set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] $name]
-  $delay setLocation {*}[$buffer getLocation]
-  $delay setPlacementStatus PLACED
-  $buffer setDoNotTouch 0
-  $input disconnect
-  $input connect $net
-  $buffer setDoNotTouch 1
-  [$delay findITerm A] connect $tap
-  [$delay findITerm X] connect $net
-  $delay setDoNotTouch 1
-  puts "cts: [plain_name $inst] gets $name ahead of its buffer"
-}
-set macro_delay_count 0
-
-# a lead still too short with the strongest buffer loses a delay buffer ahead of it
-proc remove_macro_delay {inst buffer} {
-  set input [$buffer findITerm A]
-  set delay [[[$input getNet] getFirstOutput] getInst]
-  if {![string match [$buffer getName]_delay* [$delay getName]]} {
-    return 0
-  }
-  set net [$input getNet]
-  set feed [[$delay findITerm A] getNet]
-  $buffer setDoNotTouch 0
-  $input disconnect
-  $input connect $feed
-  $buffer setDoNotTouch 1
-  set name [$delay getName]
-  $delay setDoNotTouch 0
-  odb::dbInst_destroy $delay
-  odb::dbNet_destroy $net
-  puts "cts: [plain_name $inst] loses $name"
-  return 1
-}
-
 # a lead that the taps leave outside the window is trimmed by the strength of the macro's own buffer
 proc size_macro_buffers {} {
   lassign $::macro_clock_lead_tree low high
   set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-  for {set round 1} {$round <= 10} {incr round} {
+  for {set round 1} {$round <= 20} {incr round} {
     set resized 0
     dict for {inst buffer} $::macro_buffers {
       set lead [macro_lead $inst]
       set index [lsearch -exact $sizes [[$buffer getMaster] getName]]
       if {$lead > $high && $index == 0} {
-        add_macro_delay $inst $buffer
+        set delay [add_macro_delay $buffer sg13g2_buf_1 delay]
+        puts "cts: [plain_name $inst] gets [$delay getName] ahead of its buffer"
         incr resized
         continue
       } elseif {$lead > $high && $index > 0} {
         incr index -1
       } elseif {$lead < $low && $index < [llength $sizes] - 1} {
         incr index
-      } elseif {$lead < $low && [remove_macro_delay $inst $buffer]} {
+      } elseif {$lead < $low && [set removed [remove_macro_delay $buffer]] ne ""} {
+        puts "cts: [plain_name $inst] loses $removed"
         incr resized
         continue
       } else {
@@ -355,29 +387,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-proc count_cells {} {
-  return [llength [[ord::get_db_block] getInsts]]
-}
-
+# hold waits for the routed, balanced tree (eco stage)
 repair_timing -setup -setup_margin $setup_margin
 trim_macro_leads
-set macro_clock_names {}
-dict for {inst iterms} $macro_clocks {
-  foreach iterm $iterms {
-    lappend macro_clock_names [$iterm getName]
-  }
-}
-set before_hold [count_cells]
-set_clock_uncertainty -hold $macro_hold_uncertainty [get_pins $macro_clock_names]
-repair_timing -hold -hold_margin $hold_margin
-unset_clock_uncertainty -hold [get_pins $macro_clock_names]
-set hold_cells [expr {[count_cells] - $before_hold}]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
-# after hold repair the buffers are sized again
-trim_macro_leads
 
 write_stage cts
 
@@ -404,7 +420,6 @@ if {[tcl::mathfunc::min {*}$leads] < [lindex $macro_clock_lead 0] || [tcl::mathf
   }
   puts "cts: a macro clock lead is outside $macro_clock_lead ns, listed as pending"
 }
-puts "cts: $hold_cells hold cells"
 
 # register clock arrivals, slow late and fast early, macros and clock gates left out
 foreach clock {clk_core pclk} {

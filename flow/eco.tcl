@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 define_corners slow fast
 foreach lib $slow_libs {
@@ -8,9 +9,7 @@ foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
 read_stage balance
-set ::env(MIN_ROUTING_LAYER) $min_signal_layer
-set ::env(MAX_ROUTING_LAYER) $max_signal_layer
-source $platform_dir/setRC.tcl
+set_wire_values {slow fast}
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -19,10 +18,37 @@ set_dont_use $dont_use_cells
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }
+if {[info procs use_rule_estimates] ne ""} {
+  use_rule_estimates
+}
 set block [ord::get_db_block]
 set dir [stage_dir eco]
 set outputs [driven_outputs]
 set start_cells [llength [$block getInsts]]
+
+# hold uncertainty at register clock pins by the routed length of their leaf, so that hold repair keeps
+# each its own margin above eco_hold_margin
+proc leaf_hold_uncertainty {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set wire [[$clock getNet] getWire]
+    set length [expr {$wire eq "NULL" ? 0.0 : [microns [$wire getLength]]}]
+    set margin $::eco_hold_margin
+    foreach {from value} $::eco_leaf_hold_margins {
+      if {$length >= $from} {
+        set margin $value
+      }
+    }
+    if {$margin > $::eco_hold_margin} {
+      dict lappend pins [expr {$::clock_hold_uncertainty + $margin - $::eco_hold_margin}] [$clock getName]
+    }
+  }
+  return $pins
+}
 
 set macro_clocks {}
 foreach inst [macro_insts] {
@@ -73,9 +99,16 @@ for {set round 1} {$round <= $round_limit} {incr round} {
   repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin
   set_clock_uncertainty -hold $macro_hold_uncertainty [get_pins $macro_clocks]
+  set leaf_pins [leaf_hold_uncertainty]
+  dict for {uncertainty pins} $leaf_pins {
+    set_clock_uncertainty -hold $uncertainty [get_pins $pins]
+  }
   repair_timing -hold -hold_margin $eco_hold_margin
+  dict for {uncertainty pins} $leaf_pins {
+    unset_clock_uncertainty -hold [get_pins $pins]
+  }
   unset_clock_uncertainty -hold [get_pins $macro_clocks]
-  detailed_placement
+  legalize_around_tree [lindex $snapshot 0]
   check_placement -verbose
   set nets [touched_nets $snapshot]
   puts "eco: round $round, [expr {[llength [$block getInsts]] - [llength [dict keys [lindex $snapshot 0]]]}] cells added, [llength $nets] nets routed again"

@@ -26,7 +26,7 @@ report_wire_length -summary -detailed_route
 report_design_area
 
 # parasitics, one extraction with the capacitance scaled per corner
-extract_parasitics -ext_model_file $extraction_rules
+extract_routed
 write_spef $dir/zsm.spef
 set file [open $dir/zsm.spef]
 set text [read $file]

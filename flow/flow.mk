@@ -41,14 +41,14 @@ $(eval $(call layout_stage,resize,$(BUILD)/place/zsm.def $(LAYOUT_SDC) $(PNR_HOO
 $(eval $(call layout_stage,cts,$(BUILD)/resize/zsm.def $(LAYOUT_SDC) $(PNR_HOOKS)))
 $(eval $(call layout_stage,grt,$(BUILD)/cts/zsm.def $(LAYOUT_SDC) $(PNR_HOOKS)))
 $(eval $(call layout_stage,route,$(BUILD)/grt/zsm.def $(LAYOUT_SDC) $(PNR_HOOKS)))
-$(eval $(call layout_stage,balance,$(BUILD)/route/zsm.def $(LAYOUT_SDC) $(PNR_HOOKS)))
-$(eval $(call layout_stage,eco,$(BUILD)/balance/zsm.def $(LAYOUT_SDC) $(PNR_HOOKS)))
+$(eval $(call layout_stage,balance,$(BUILD)/route/zsm.def $(LAYOUT_SDC) $(PNR_HOOKS) flow/clock_balance.tcl))
+$(eval $(call layout_stage,eco,$(BUILD)/balance/zsm.def $(LAYOUT_SDC) $(PNR_HOOKS) flow/clock_balance.tcl))
 $(eval $(call layout_stage,fill,$(BUILD)/eco/zsm.def))
 $(eval $(call layout_stage,finish,$(BUILD)/fill/zsm.def $(LAYOUT_SDC)))
 
 FINAL_DEF := $(BUILD)/finish/zsm.def
-# the scan chains as stitched at placement; later stages keep them
-FINAL_CHAINS := $(BUILD)/place/scan_chains.txt
+# the scan chains as the tree stage reorders them by clock leaf; later stages keep them
+FINAL_CHAINS := $(BUILD)/cts/scan_chains.txt
 FINAL_GDS := $(BUILD)/gds/zsm.gds
 VIEWS_DIR := $(BUILD)/views
 VIEW_FILES := $(VIEWS_DIR)/zsm_slow.lib $(VIEWS_DIR)/zsm_typ.lib $(VIEWS_DIR)/zsm_fast.lib $(VIEWS_DIR)/zsm.lef \

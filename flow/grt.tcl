@@ -8,9 +8,7 @@ foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
 read_stage cts
-set ::env(MIN_ROUTING_LAYER) $min_signal_layer
-set ::env(MAX_ROUTING_LAYER) $max_signal_layer
-source $platform_dir/setRC.tcl
+set_wire_values {slow fast}
 
 # the port budgets take their reference registers from the tree with its wires
 estimate_parasitics -placement
@@ -20,6 +18,9 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
+}
+if {[info procs use_rule_estimates] ne ""} {
+  use_rule_estimates
 }
 set dir [stage_dir grt]
 
@@ -36,24 +37,8 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $dir/congestion.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
-set macro_clocks {}
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach pin $macro_clock_pins {
-    if {[[$inst getMaster] isBlock] && [$inst findITerm $pin] ne "NULL"} {
-      lappend macro_clocks [$inst getName]/$pin
-    }
-  }
-}
-set_clock_uncertainty -hold $macro_hold_uncertainty [get_pins $macro_clocks]
-repair_timing -hold -hold_margin $hold_margin
-unset_clock_uncertainty -hold [get_pins $macro_clocks]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $dir/congestion.rpt
-
-# a second setup pass for the nets that the hold cells moved
+# Hold waits for the routed tree after the balance stage, where each repair is the one that sign-off
+# needs.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 global_route -start_incremental

@@ -138,20 +138,30 @@ set macro_clock_lead {0.3 0.5}
 set macro_clock_lead_fast {0.1 0.3}
 # the tree aims inside the window with room, since routing moved the leads by -0.18 to +0.16 ns (runs 007, 008)
 set macro_clock_lead_tree {0.33 0.43}
+# The balance steps keep the fast corner's early lead this far inside its window, below and above:
+# delay buffers shrink more than the captures' branch at the fast corner (run 012: 0.078 ns from
+# 0.302 ns slow), and the clock tree check reads the fast corner's late arrivals, which the late
+# derate of the cells puts further apart than the early ones that the balance reads (run 014: 0.302 ns
+# late on a lead that the balance had left at most 0.261 ns early).
+set macro_clock_lead_fast_room {0.03 0.05}
 # register arrival spread and latest arrival, by corner, measured on the final layout
 set clock_spread_limit {slow {clk_core 0.35 pclk 0.10} fast {clk_core 0.20 pclk 0.05}}
 set clock_insertion_limit {slow {clk_core 3.4 pclk 1.3} fast {clk_core 1.5 pclk 0.6}}
 set macro_clock_buffer sg13g2_buf_8
+# A macro's feed from a tree net farther than this (um, driver to macro buffer) gets a buffer of its
+# own beside the net's driver, so that the long wire to the macro loads that buffer and not the tree.
+set macro_tap_distance 200
+set macro_tap_buffer sg13g2_buf_8
 # first guess of the macro buffer's delay at the slow corner
 set macro_buffer_delay 0.1
 set spare_leaf_modules {u_power u_regs}
 set spare_leaf_slots 3
 set spare_leaf_name clk_core_spare_leaf
 # setup repair after the tree and at global route aims past the extracted wires, which read 0.35 ns worse
+# than the platform's wire values that the estimates use (run 007)
 set setup_margin 0.3
-set hold_margin 0.1
 # replaces the SDC's 0.05 ns hold uncertainty at the SRAM clock pins during hold repair, so that their inputs
-# keep 0.1 ns of hold margin
+# keep 0.07 ns of hold margin over the registers'
 set macro_hold_uncertainty 0.12
 
 # global route
@@ -164,6 +174,10 @@ set grt_cap_margin 20
 
 # detailed route
 set route_end_iteration 64
+# decap on a fifth of the free sites, the rest kept for the repairs after routing and for the revision
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_share 0.2
+set decap_supply_voltage 1.08
 
 # balance of clk_core on the routed wires: early branches are delayed until the registers lie within
 # the aim of the latest at the slow corner, give or take the tolerance, by copies of the branch's own
@@ -173,12 +187,22 @@ set balance_spread_aim 0.15
 set balance_tolerance 0.02
 set balance_rounds 5
 
-# timing repair on extracted wires after routing; the new wires are estimates
+# timing repair on extracted wires after routing; the new wires are estimates. Setup is repaired with
+# 0.12 ns in hand: with 0.05 ns, flows that repair hold only here ended at +0.063 to +0.076 ns slow
+# (run 013, I1 and R1), under the 0.10 ns that the area recovery aims at, and with 0.12 ns at +0.127 ns
+# (R3).
 set eco_rounds 2
-set eco_setup_margin 0.05
-set eco_hold_margin 0.1
+set eco_setup_margin 0.12
+# Hold margins after routing, by the routed length of the capturing register's clock leaf in um. Among
+# the endpoints within 0.2 ns of failing hold at the fast corner, the flow read at most 0.059, 0.081,
+# 0.056 and 0.059 ns more slack than sign-off on leaves from 0, 100, 200 and 400 um (run 011, whose
+# extraction took the vias at a tenth of their resistance), and each margin keeps 0.02 ns over that.
+set eco_hold_margin 0.08
+set eco_leaf_hold_margins {0 0.08 100 0.10 200 0.08}
+# the constraints' hold uncertainty of clk_core, which the longer leaves raise by their extra margin
+set clock_hold_uncertainty 0.05
 
-# fill, plain filler cells only: the decap cells break rule M1.b
+# fill, plain filler cells only: decap cells placed after routing break rule M1.b
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # extraction, with the capacitance spread that sign-off gives the kit's nominal rules

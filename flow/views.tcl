@@ -29,7 +29,7 @@ if {$view in {func shift}} {
   write_abstract_lef -bloat_occupied_layers $dir/$top_module.lef
 } else {
   # parasitics with the corner's capacitance spread
-  extract_parasitics -ext_model_file $extraction_rules
+  extract_routed
   set spef $dir/${top_module}_$view.spef
   write_spef $spef.nominal
   set file [open $spef.nominal]
