@@ -1,10 +1,7 @@
 set repo [file dirname [file dirname [file normalize [info script]]]]
 source $repo/scripts/layout_timing.tcl
 
-set corner $::env(CLOCK_TREE_CORNER)
-if {$corner ni {slow typ fast}} {
-  error "CLOCK_TREE_CORNER must be slow, typ or fast, not $corner"
-}
+set corner [env_corner CLOCK_TREE_CORNER]
 # the specification budgets the slow and fast corners; the typical one is measured for the
 # chip's tree and judged against no budget
 set judged [expr {$corner ne "typ"}]
@@ -27,11 +24,7 @@ set lead_window [expr {$corner eq "fast" ? $macro_clock_lead_fast : $macro_clock
 lassign $lead_window lead_low lead_high
 
 # layout and timing views
-lassign [load_layout $layout $corner] def spef
-
-set ::clock_tree_built 1
-read_sdc $repo/constraints/zsm.sdc
-set_propagated_clock [all_clocks]
+lassign [load_layout_timing $layout $corner] def spef
 
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
 foreach clock $clocks {
@@ -55,13 +48,6 @@ proc arrival {pin side} {
 
 proc pin_clocks {pin} {
   return [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
-}
-
-proc summary {values} {
-  set low [tcl::mathfunc::min {*}$values]
-  set high [tcl::mathfunc::max {*}$values]
-  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-  return [list $low $high [expr {$high - $low}] $mean]
 }
 
 # flip-flop clock pins by clock

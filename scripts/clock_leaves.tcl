@@ -6,27 +6,16 @@
 set repo [file dirname [file dirname [file normalize [info script]]]]
 source $repo/scripts/layout_timing.tcl
 
-set corner $::env(CLOCK_TREE_CORNER)
-if {$corner ni {slow typ fast}} {
-  error "CLOCK_TREE_CORNER must be slow, typ or fast, not $corner"
-}
+set corner [env_corner CLOCK_TREE_CORNER]
 set layout $::env(CLOCK_TREE_LAYOUT)
-lassign [load_layout $layout $corner] def spef
-set ::clock_tree_built 1
-read_sdc $repo/constraints/zsm.sdc
-set_propagated_clock [all_clocks]
+lassign [load_layout_timing $layout $corner] def spef
 foreach {port value} $func_case_analysis {
   set_case_analysis $value [get_ports $port]
 }
 
+# count, lowest, highest, spread and mean
 proc stats {values} {
-  set sum 0.0
-  foreach value $values {
-    set sum [expr {$sum + $value}]
-  }
-  set low [tcl::mathfunc::min {*}$values]
-  set high [tcl::mathfunc::max {*}$values]
-  return [list [llength $values] $low $high [expr {$high - $low}] [expr {$sum / [llength $values]}]]
+  return [list [llength $values] {*}[summary $values]]
 }
 
 set leaves {}

@@ -1,10 +1,7 @@
 set repo [file dirname [file dirname [file normalize [info script]]]]
 source $repo/scripts/layout_timing.tcl
 
-set corner $::env(HOLD_CELLS_CORNER)
-if {$corner ni {slow typ fast}} {
-  error "HOLD_CELLS_CORNER must be slow, typ or fast, not $corner"
-}
+set corner [env_corner HOLD_CELLS_CORNER]
 if {![info exists ::env(ZSM_MODE)] || $::env(ZSM_MODE) ni {func shift}} {
   error "ZSM_MODE must be func or shift"
 }
@@ -13,11 +10,7 @@ set layout $::env(HOLD_CELLS_LAYOUT)
 set out_file $::env(HOLD_CELLS_OUT)
 
 # layout and timing views
-lassign [load_layout $layout $corner] def spef
-
-set ::clock_tree_built 1
-read_sdc $repo/constraints/zsm.sdc
-set_propagated_clock [all_clocks]
+lassign [load_layout_timing $layout $corner] def spef
 
 # constrained pins of each master
 proc check_pins {master} {
