@@ -410,16 +410,24 @@ proc take_slot {pool place {preferred ""}} {
 # clock
 # The ungated part of clk_core is what the port reaches through tree buffers alone. The new flip-flops fill
 # the spare leaf first. Any left over goes beside the nearest pin of another ungated leaf with a free slot,
-# because a long new wire on a small leaf buffer delays that leaf's own registers.
+# because a long new wire on a small leaf buffer delays that leaf's own registers. A leaf whose buffer the
+# tree builder sized at sg13g2_buf_1 or _2 for its few registers takes none: on run 014's base, two new
+# flip-flops on a sg13g2_buf_1 leaf with one register raised its clock slew to 161.8 ps at the typical
+# corner, over sign-off's 150 ps.
+set weak_leaf_buffers {sg13g2_buf_1 sg13g2_buf_2}
+set spare_net [[$spare_buffer findITerm X] getNet]
 set tree_nets [tree_nets clk_core]
 set leaves {}
 foreach net $tree_nets {
   set free [expr {$clock_leaf_fanout - [llength [loads $net]]}]
+  set driver [$net getFirstOutput]
+  if {$net ne $spare_net && ($driver eq "NULL" || [[[$driver getInst] getMaster] getName] in $weak_leaf_buffers)} {
+    continue
+  }
   if {[is_leaf $net] && $free > 0} {
     add_to_pool leaves $net $free
   }
 }
-set spare_net [[$spare_buffer findITerm X] getNet]
 if {![dict exists $leaves [$spare_net getName]]} {
   error "eco: $spare_leaf_name drives no ungated leaf with a free slot"
 }
