@@ -147,3 +147,12 @@ the fix.
      - 2,045 edges over adjusted capacity, routable
      - 0
      - hold cells 11,351 to 4,627 (I2); the flow's extraction took vias at a tenth of the LEF's resistance; on sign-off's parasitics run 011's tree misses the spread, fast insertion and SRAM lead budgets
+   * - 014
+     - f6fc4c4 (flow), 4770b2c (revision's script)
+     - SRAM feeds off the trunk, the LEF's vias, hold once after the balance, decap; both revisions signed off with ``--record``
+     - +0.218
+     - 0
+     - +0.112
+     - 2,510 edges over adjusted capacity, routable
+     - 0
+     - hold cells 11,351 to 5,427; cell area 2.695 mm2 without 0.269 mm2 of decap; 182.2 mW; clock tree check passes on sign-off's parasitics (spread 0.252 / 0.180 ns, latest 2.868 / 1.383 ns)
