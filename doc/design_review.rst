@@ -7,9 +7,10 @@ cases through it. Each row gives the failing case, its severity, the fix now
 in the specification, and the test or run that covers it. Rows R1 to R12 come
 from the first review of the plan, rows S1 to S4 from a second reading of the
 plan, rows C1 to C6 from the records of the layout's closure, and rows A1 to
-A5 from a review of the plan to recover the area that the closure spent. The
-fixes of rows C1 to C4 and A1 to A5 are not in the layout flow yet: runs 012
-and 013 tried them, and row C6, found in run 013, comes first. A cover marked "planned" is not run yet, and run numbers refer to the run records.
+A5 from a review of the plan to recover the area that the closure spent.
+Runs 012 and 013 tried the fixes of rows C1 to C4 and A1 to A5, and run 014
+put those of rows C1, C4, C6, A3 and A4 into the layout flow. A cover marked
+"planned" is not run yet, and run numbers refer to the run records.
 
 .. list-table::
    :header-rows: 1
@@ -104,54 +105,54 @@ and 013 tried them, and row C6, found in run 013, comes first. A cover marked "p
      - 11,351 hold cells in the final layout (run 011), 72% of them on scan data paths and almost none on a path inside one clock leaf; 10,340 had positive slack without their chain.
      - serious
      - Repair hold once, after routing and the clock trim; scan chains take each clock leaf's flip-flops in a row.
-     - make hold-cells (run 012); trials D to G of run 012 reached 4,720 to 5,340 hold cells but missed the fast clock budgets; run 013's flow reached 4,627 but failed sign-off hold (row C6); planned
+     - make hold-cells; run 014's base: 5,427 hold cells (scan data 2,333, functional data 2,173, SRAM inputs 894, output ports 27) against run 011's 11,351, none on a path inside one clock leaf; runs 012 and 013 tried it first
    * - C2
      - The platform's wire values read clk_core's leaves 1.2 to 2.1 ns late against the extraction (Metal2 and Metal3 at 5.8 and 3.5 times the extraction's 0.44 ohm/um), so the tree builder and the repairs before routing worked on a wrong skew.
      - serious
      - Estimates fitted to the extraction, and the tree balanced on estimates from global routes before hold repair.
-     - make wire-correlation and make slack-correlation (run 012); trials A to H of run 012; run 013: the tree stage's own spread 0.285 ns with the fitted values, but they were fitted on the flow's extraction (row C6); planned
+     - make wire-correlation and make slack-correlation (run 012); the fitted values rested on the flow's flawed extraction (row C6) and run 014's flow does not use them, so the estimates before routing are still the platform's: the tree stage's own estimate put clk_core at 2.383 to 2.564 ns, the routed tree at 2.226 to 2.799 ns, and the balance stays with 188 cells (run 014); fitting again on the corrected extraction is planned
    * - C3
      - The setup and hold margins rest on the uncalibrated estimate (0.3 ns before routing, 0.1 ns of hold).
      - serious
      - Hold margins after routing by leaf length from the flow-to-sign-off difference (0.059 to 0.081 ns at most near failing, run 011) with a guard; the margin before routing from the stages' correlation after calibration.
-     - make slack-correlation (run 012, the figures); run 013: these margins left -0.045 ns at sign-off, since the flow's extraction under-read the vias (row C6); planned
+     - make slack-correlation (run 012, the figures); run 014 repairs hold after routing with these margins on the corrected extraction; deriving them again from run 014's flow-to-sign-off difference is planned
    * - C4
      - The block has no decap, since decap placed with the fill after routing breaks M1.b.
      - minor
      - Decap on part of the free sites ahead of detailed routing.
-     - trials A to G of run 012 and run 013 (about 24,000 cells, a fifth of the free sites); no DRC verdict on them (run 013's sign-off was stopped before its DRC ended); planned
+     - run 014's flow: 24,360 decap cells (269,232 um2, a fifth of the free area) ahead of detailed routing; the kit's main DRC deck in sign-off on both revisions' GDS (run 014); IHP's extra rules not run on them
    * - C5
      - Release 1.0 was cut while the clock tree check failed (make release exited 2).
      - serious
      - A release is made only when every check passes, from a clean clone of the commit that holds the recorded sign-off figures.
-     - planned (release 1.1); make signoff and make release now also run the clock tree check on sign-off's parasitics (row C6), which fails on run 011
+     - release 1.1 is made only from a clean clone of the commit with both recorded sign-offs, by make release, which runs every project check and the clock tree check on sign-off's parasitics (run 014 records both revisions; the release is planned)
    * - C6
      - The flow's extraction took every via at a tenth of the technology LEF's resistance, the value that the platform's wire values set in the database, while sign-off's extraction uses the LEF's. The flow read clock arrivals up to 0.3 ns early: run 013's flow read fast hold +0.088 ns where sign-off read -0.045 ns, and run 011's clock tree check passed on parasitics on which, as sign-off extracts them, clk_core spreads 0.388 / 0.272 ns (slow / fast), reaches 1.733 ns at the fast corner and leads the SRAMs by up to 0.749 ns.
      - serious
      - Every extraction of the flow sets the cut layers back to the LEF's resistance (written, commit e943b53); the clock tree check also runs on a sign-off run's parasitics (make check-clock-tree-signoff, in make signoff and make release); the tree is rebuilt for a lower insertion delay and the margins are derived again on the corrected extraction.
-     - run 013 (the figures; make check-clock-tree-signoff fails on run 011's layout); the extraction change measured on run 013's flow (latest register 3.498 ns against 3.4 ns); planned
+     - run 013 (the figures; make check-clock-tree-signoff fails on run 011's layout); run 014: every extraction of the flow takes the LEF's values (commit f6fc4c4), and the SRAM feeds through tap buffers take the trunk's extra wire off, so the base reads clk_core spread 0.252 / 0.180 ns and latest register 2.868 / 1.383 ns on sign-off's parasitics, within 0.018 ns of the flow's
    * - A1
      - Hold cells removed wherever the flow still shows positive hold slack fail sign-off, since the flow reads hold better than sign-off on some endpoints and the revision loads the spare leaf's neighbourhood.
      - serious
      - Recover only down to the derived margins, with more beside the spare leaf, before the revision is built, and accept it on a sign-off of both revisions.
-     - planned; run 013's estimate finds 2,252 of its 4,627 hold cells unneeded with 0.1 ns kept
+     - planned: no hold recovery step yet; run 014's estimate finds 2,673 of its 5,427 hold cells unneeded with 0.1 ns kept
    * - A2
      - Margins derived from the final flow-to-sign-off difference alone would drop the setup margin before routing to zero.
      - serious
      - Margins before routing from each stage against the routed result, after calibration; margins after routing from the flow-to-sign-off difference by leaf length.
-     - make slack-correlation (run 012); planned
+     - make slack-correlation (run 012); the margin before routing is still run 007's 0.3 ns on the platform's values; planned
    * - A3
      - Chains reordered after the tree would leave the revision's script, the scan shift and the floorplan check on the stitched list.
      - serious
      - The tree stage reorders and writes the final list, which the scan shift on the final netlist and the revision read; the floorplan check keeps the stitched list on the placed layout, where it is the wiring.
-     - trials D to G of run 012 and run 013 (the revision's script ran on both bases; on run 013's layout the scan shift on the final netlist and the routed floorplan check with the final list passed, and so did the revision's scan shift); the make variable FINAL_CHAINS, the base's scan shift on its final netlist and the routed floorplan checks are in the project (run 013); the reorder itself is planned
+     - run 014's flow: the tree stage reorders the chains (hops between leaves 15,214 -> 4,819) and writes cts/scan_chains.txt (FINAL_CHAINS), which the revision's script, the base's scan shift on its final netlist (SCAN PASS) and the routed floorplan check (pass) read; the floorplan check on the placed layout keeps the stitched list
    * - A4
      - Decap after routing breaks M1.b, and decap that takes every free site leaves none for the trim, the repair and the revision.
      - serious
      - Decap ahead of detailed routing on part of the free sites; the revision refills with plain filler only; DRC on both revisions' GDS.
-     - run 013's flow (24,428 decap cells; the revision refilled 53 plain fillers and took out 118); no DRC verdict; planned
+     - run 014's flow (24,360 decap cells; the revision added 42 plain fillers and took out 106 fillers, no decap); the kit's main DRC deck passes on both revisions' GDS in sign-off (run 014); IHP's extra rules not run on them
    * - A5
      - Area and power as sign-off goals with a miss listed as pending would leave sign-off open, which the release bars refuse.
      - serious
      - They stay the project's own measured figures in the run records and the README; both revisions are recorded before a release is made.
-     - planned
+     - hold cells, area and power are in the run record and the README only, not sign-off goals; both revisions recorded with --record (run 014)

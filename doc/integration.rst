@@ -59,40 +59,35 @@ The insertion delays below are the late arrivals at the block's flip-flops
 from the clock pin, measured by ``make check-clock-tree`` (``make
 eco-check-clock-tree`` for the revision) on the final layouts with extracted
 wires, in the functional mode; the shift mode gives the same figures. The
-layouts are those of run 011 (commit d0c5889), whose balance stage delays
-the early branches of clk_core after routing.
+layouts are those of run 014 (commit f6fc4c4 for the base, 4770b2c for the
+revision's script), whose balance stage delays the early branches of
+clk_core after routing.
 
 =========  ========  ==============================  ==============================
 Clock      Corner    Base revision (min-max, mean)   zsm_eco (min-max, mean)
 =========  ========  ==============================  ==============================
-clk_core   slow      2.754-2.969 ns, 2.828 ns        2.756-3.003 ns, 2.829 ns
-clk_core   typical   1.786-1.980 ns, 1.851 ns        1.791-1.981 ns, 1.852 ns
-clk_core   fast      1.231-1.390 ns, 1.292 ns        1.233-1.390 ns, 1.292 ns
-pclk       slow      0.812-0.851 ns, 0.844 ns        0.812-0.851 ns, 0.844 ns
-pclk       typical   0.508-0.538 ns, 0.532 ns        0.508-0.538 ns, 0.532 ns
-pclk       fast      0.328-0.351 ns, 0.346 ns        0.328-0.351 ns, 0.346 ns
+clk_core   slow      2.637-2.882 ns, 2.718 ns        2.636-2.882 ns, 2.718 ns
+clk_core   typical   1.733-1.932 ns, 1.808 ns        1.734-1.932 ns, 1.808 ns
+clk_core   fast      1.211-1.387 ns, 1.281 ns        1.211-1.387 ns, 1.281 ns
+pclk       slow      0.789-0.828 ns, 0.820 ns        0.789-0.828 ns, 0.820 ns
+pclk       typical   0.497-0.530 ns, 0.523 ns        0.497-0.530 ns, 0.523 ns
+pclk       fast      0.323-0.350 ns, 0.345 ns        0.323-0.350 ns, 0.345 ns
 =========  ========  ==============================  ==============================
 
-clk_core's registers spread over 0.215 ns at the slow corner and 0.159 ns at
-the fast one in the base, within the specification's 0.35 and 0.20 ns. In
-the revision the latest clk_core register at the slow corner is one of its
-new flip-flops, ``u_regs.skip_count_q[7]`` (3.003 ns), which hangs from the
-next ungated leaf because the spare leaf had six free slots; the spread is
-then 0.248 ns (0.157 ns fast). Compared with release 1.0 the mean arrival
-of clk_core is 0.25 ns later at the slow corner (2.828 against 2.579 ns) and
-0.11 ns later at the fast one. The Liberty views carry these arrivals in
-their arcs.
+clk_core's registers spread over 0.245 ns at the slow corner and 0.176 ns at
+the fast one in the base, within the specification's 0.35 and 0.20 ns; the
+revision's eight new flip-flops hang from the spare leaf and a
+``sg13g2_buf_4`` leaf beside it, and its spread is 0.246 / 0.176 ns.
 
 These figures, the SPEF views and the Liberty views come from the layout
-flow's own extraction, which takes every via at a tenth of the technology
-LEF's resistance (run 013). Sign-off extracts with the LEF's values and
-times every path with its own, later arrivals. On sign-off's parasitics of
-the base (``make check-clock-tree-signoff``, functional mode), clk_core
-reaches its registers at 2.988-3.376 ns (mean 3.140 ns) at the slow corner
-and 1.460-1.733 ns (mean 1.565 ns) at the fast one, and pclk at
-0.813-0.858 ns and 0.333-0.362 ns. Until the flow extracts as sign-off
-does, a chip's tree balanced to the Liberty views would clock the block's
-registers about 0.3 ns later at the slow corner than the views say.
+flow's own extraction. Since run 014 it takes each via at the technology
+LEF's resistance, as sign-off's extraction does; up to run 013 it took a
+tenth of it, and the views of release 1.0 and of run 011 read clk_core
+about 0.3 ns earlier than sign-off. On sign-off's parasitics of run 014's
+base (``make check-clock-tree-signoff``, functional mode), clk_core reaches
+its registers at 2.616-2.868 ns (mean 2.700 ns) at the slow corner and
+1.203-1.383 ns (mean 1.275 ns) at the fast one, and pclk at 0.782-0.823 ns
+and 0.321-0.349 ns: within 0.02 ns of the views.
 
 Port budgets
 ============
@@ -171,21 +166,22 @@ File (in views/ unless named)             Content
 Measured figures
 ================
 
-The figures come from the sign-offs of run 011 (layouts of commit d0c5889)
-and from the clock tree check on the same layouts.
+The figures come from the sign-offs of run 014 (layouts of commits f6fc4c4
+and 4770b2c) and from the clock tree check on the same layouts.
 
 =======================================  ======================  ======================
 Figure                                   Base revision           zsm_eco
 =======================================  ======================  ======================
-setup slack, func, slow corner           +0.227 ns               +0.175 ns
-hold slack, fast corner                  +0.078 ns               +0.078 ns
-static IR drop                           0.07% VDD (0.84 mV),    0.07% VDD (0.84 mV),
-                                         0.05% VSS (0.60 mV)     0.05% VSS (0.60 mV)
-power at the workload (typical corner)   182.9 mW                182.9 mW
+setup slack, func, slow corner           +0.218 ns               +0.217 ns
+hold slack, fast corner                  +0.112 ns               +0.112 ns
+static IR drop                           0.07% VDD (0.83 mV),    0.07% VDD (0.83 mV),
+                                         0.08% VSS (0.95 mV)     0.08% VSS (0.95 mV)
+power at the workload (typical corner)   182.2 mW                182.3 mW
 scan chains, clk_core (0 to 22)          10 of 976 and 13 of     the same, but chain 14
                                          977 flip-flops          with 985
 scan chain, pclk (23)                    88 flip-flops           88 flip-flops
 =======================================  ======================  ======================
 
 Both revisions have the same outline, pins, macros, clock tree and grid; the
-revision's eight new flip-flops hang from the base's clock leaves.
+revision's eight new flip-flops hang from the base's clock leaves. Both
+carry 24,360 decap cells, placed before detailed routing.

@@ -624,6 +624,15 @@ while the leaves' mean arrivals lay 0.6 ns apart, the west half (nearest the
 pin) early and the east late. Balancing on the wires that sign-off also
 extracts removes that gap where it arises, without a second estimate.
 
+The balance stage stays, with more than a few tens of cells. The estimates
+before routing use the platform's wire values: the values fitted in run 012
+rested on an extraction that took every via at a tenth of its resistance
+(below), and are not used. In run 014 the builder's own estimate put
+clk_core's registers at 2.383 to 2.564 ns slow, the routed tree at 2.226 to
+2.799 ns (0.573 ns apart, over the budget), and the balance brought them to
+2.629 to 2.885 ns with 188 cells in three rounds. Hold is repaired once,
+after the balance, on the routed tree.
+
 pclk enters at the middle of the north edge and reaches 88 flip-flops and 2
 clock gates of the APB slave and the bridge, by a tree of the builder from
 the pin, which needs no balance stage (0.04 ns of spread).
@@ -643,7 +652,12 @@ Each macro's clock pins are driven by a buffer of their own at the pins.
 At the tree stage the buffer is fed from the net of the tree above the
 macro's capture flip-flops (``rd_data_q``) whose arrival gives the lead
 closest to 0.38 ns, and the buffer's strength, and delay buffers ahead of
-it, trim the lead to 0.33 to 0.43 ns. Routing moved the leads by -0.18 to
+it, trim the lead to 0.33 to 0.43 ns. Where the feeding net's driver stands
+more than 200 um from the macro, a buffer beside that driver takes the long
+wire to the macro, so that the tree's net carries one short branch instead:
+six such wires on one trunk net of run 011 put 0.38 pF on it, and with the
+kit's via resistance two trunk wires held 0.71 ns of the latest register's
+1.638 ns at the fast corner (run 013). Routing moved the leads by -0.18 to
 +0.16 ns in runs 007 and 008, so the balance stage trims them again on the
 extracted wires, in the same rounds, by one delay buffer more or fewer
 ahead of the macro's buffer or a stronger buffer, keeping a change only
@@ -675,17 +689,17 @@ Macro lead over its captures   0.3-0.5 ns   0.1-0.3 ns
 =============================  ===========  ===========
 
 The project's clock tree check measures these figures on the layout flow's
-own parasitics, on which run 011's layouts meet them. That extraction takes
-every via at a tenth of the technology LEF's resistance; on sign-off's
-parasitics, which use the LEF's values, run 011's base spreads clk_core over
-0.388 ns slow and 0.272 ns fast, reaches 1.733 ns at the fast corner and
-leads some SRAMs by 0.749 ns slow and 0.490 ns fast (run 013). The budgets
-are therefore not met as sign-off extracts the block, and ``make signoff``
-checks them on sign-off's parasitics too. With the LEF's via values in the
-flow's own extraction, run 011's flow meets the slow corner's budgets but
-its latest register reaches 1.638 ns at the fast corner against 3.269 ns at
-the slow one: half, not the 45% assumed above, since wires and vias slow
-down less than cells (run 013).
+own parasitics, and ``make signoff`` measures them again on sign-off's. Up
+to run 013 the flow's extraction took every via at a tenth of the
+technology LEF's resistance, and run 011's layouts met the budgets only on
+those parasitics; on sign-off's, which use the LEF's values, run 011's base
+spread clk_core over 0.388 ns slow and 0.272 ns fast, reached 1.733 ns at
+the fast corner and led some SRAMs by 0.749 ns slow and 0.490 ns fast
+(run 013). Since run 014 the flow's extraction takes the LEF's values too.
+Run 014's base reads clk_core spread 0.245 / 0.176 ns, latest register
+2.882 / 1.387 ns and SRAM leads 0.322 to 0.440 / 0.140 to 0.280 ns (slow /
+fast, flow's parasitics); its latest register comes at 48% of the slow
+corner's arrival at the fast one, near the 45% assumed above.
 
 The typical corner has no budget of its own: its figures lie between those
 of the two corners above, and they are measured on the final layout for the
