@@ -20,11 +20,11 @@ On run 011's flow with the LEF's via values (build R2 of run 013),
 clkbuf_1_0_0_clk_core, a sg13g2_buf_16 at (403, 864) um, drove eight loads:
 the next trunk buffer at (1386, 701) um, a balance buffer beside it, and the
 delay buffers of six SRAMs at x = 1,367 to 1,858 um (the FFT's three delays,
-the window and two max-hold banks). The tree stage had fed those SRAMs from
-the trunk because its estimate (the platform's wire values) put the nets
-near them too late for the 0.38 ns lead, and then trimmed the leads with
-delay buffers placed at the SRAMs. So the trunk net carried some 1.4 mm of
-extra wire to each of six SRAMs. At the fast corner the path to the latest
+the window and two max-hold banks). The tree stage had chosen those feeds
+on its own estimate, with the platform's wire values (why it found no nearer
+net with the right arrival was not traced), and then trimmed the leads with
+delay buffers placed at the SRAMs. So the trunk net carried a wire of 1.4 to
+2.0 mm to each of six SRAMs. At the fast corner the path to the latest
 register spent 0.165 ns in that net's wire (slew 0.317 ns at the next trunk
 buffer) and 0.263 ns in the next one, which fed four more SRAMs (slew
 0.506 ns), and the buffer after it took 0.152 ns for its input slew. (A
@@ -280,6 +280,10 @@ Setup +0.217 / +1.979 / +2.608 ns (func), +5.452 / +6.339 / +6.827 ns
 0.08% VSS; cell area 2.696 mm2; 65 cells in the change (sign-off's count);
 frozen: 0 changes to pins, outline, clock tree, placement and the top
 layers.
+
+``make views`` then wrote both revisions' hand-off views (Liberty and SPEF
+per corner with the LEF's via resistance, LEF, netlists, constraints per
+mode; 43 s).
 
 What this leaves
 ================
