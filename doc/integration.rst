@@ -82,8 +82,9 @@ revision's eight new flip-flops hang from the spare leaf and a
 These figures, the SPEF views and the Liberty views come from the layout
 flow's own extraction. Since run 014 it takes each via at the technology
 LEF's resistance, as sign-off's extraction does; up to run 013 it took a
-tenth of it, and the views of release 1.0 and of run 011 read clk_core
-about 0.3 ns earlier than sign-off. On sign-off's parasitics of run 014's
+tenth of it, and run 011's views read clk_core's registers at 2.754 to
+2.969 ns at the slow corner where sign-off's parasitics read 2.988 to
+3.376 ns (run 013). On sign-off's parasitics of run 014's
 base (``make check-clock-tree-signoff``, functional mode), clk_core reaches
 its registers at 2.616-2.868 ns (mean 2.700 ns) at the slow corner and
 1.203-1.383 ns (mean 1.275 ns) at the fast one, and pclk at 0.782-0.823 ns

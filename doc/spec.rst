@@ -655,8 +655,9 @@ closest to 0.38 ns, and the buffer's strength, and delay buffers ahead of
 it, trim the lead to 0.33 to 0.43 ns. Where the feeding net's driver stands
 more than 200 um from the macro, a buffer beside that driver takes the long
 wire to the macro, so that the tree's net carries one short branch instead:
-six such wires on one trunk net of run 011 put 0.38 pF on it, and with the
-kit's via resistance two trunk wires held 0.71 ns of the latest register's
+run 011's tree hung six such wires on one trunk net, whose buffer drove
+0.38 pF, and with the kit's via resistance two trunk stages (0.43 ns of it
+in their wires) held 0.71 ns of the latest register's
 1.638 ns at the fast corner (run 013). Routing moved the leads by -0.18 to
 +0.16 ns in runs 007 and 008, so the balance stage trims them again on the
 extracted wires, in the same rounds, by one delay buffer more or fewer

@@ -5,8 +5,8 @@ Run 014: SRAM feeds off the trunk, the LEF's vias, hold repaired once
 Run 013 left two faults between the flow and the area recovery: the flow's
 extraction took every via at a tenth of the technology LEF's resistance, and
 with the LEF's values the tree missed the fast corner's insertion budget
-(1.638 ns for 1.5 ns in run 011's flow, 0.71 ns of it in two trunk wires).
-This run traced the trunk wires to the SRAM feeds, took the feeds off the
+(1.638 ns for 1.5 ns in run 011's flow, 0.71 ns of it in two trunk stages).
+This run traced the trunk stages to the SRAM feeds, took the feeds off the
 trunk, and landed the flow that repairs hold once after the balance (run
 013's, with the platform's wire values) together with the corrected
 extraction. Commit f6fc4c4 holds the flow; the layouts below are a clean
@@ -24,7 +24,7 @@ the window and two max-hold banks). The tree stage had chosen those feeds
 on its own estimate, with the platform's wire values (why it found no nearer
 net with the right arrival was not traced), and then trimmed the leads with
 delay buffers placed at the SRAMs. So the trunk net carried a wire of 1.4 to
-2.0 mm to each of six SRAMs. At the fast corner the path to the latest
+2.0 mm to each of six SRAMs, and its buffer drove 0.38 pF. At the fast corner the path to the latest
 register spent 0.165 ns in that net's wire (slew 0.317 ns at the next trunk
 buffer) and 0.263 ns in the next one, which fed four more SRAMs (slew
 0.506 ns), and the buffer after it took 0.152 ns for its input slew. (A
@@ -86,8 +86,9 @@ B5     B4, tolerance for the slow window    +0.126      +0.081       pass
 In B3, the lead that the clock tree check read 0.302 ns late at the fast
 corner had been left by the balance at no more than 0.261 ns early: the
 check reads late arrivals, and with the constraints' derates (0.95 early,
-1.05 late on cells and nets) the late lead is about 1.1 times the early one,
-plus what the eco stage's routing moves.
+1.05 late on cells and nets) the late lead should be about 1.1 times the
+early one (reasoned from the derates, not measured lead by lead), plus what
+the eco stage's routing moves.
 
 Layout (``build/zsm``, commit f6fc4c4)
 ======================================
