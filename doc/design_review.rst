@@ -115,7 +115,7 @@ put those of rows C1, C4, C6, A3 and A4 into the layout flow. A cover marked
      - The setup and hold margins rest on the uncalibrated estimate (0.3 ns before routing, 0.1 ns of hold).
      - serious
      - Hold margins after routing by leaf length from the flow-to-sign-off difference (0.059 to 0.081 ns at most near failing, run 011) with a guard; the margin before routing from the stages' correlation after calibration.
-     - make slack-correlation (run 012, the figures); run 014 repairs hold after routing with these margins on the corrected extraction; deriving them again from run 014's flow-to-sign-off difference is planned
+     - make slack-correlation (run 012, the figures); run 014 repairs hold after routing with these margins on the corrected extraction and measures the flow reading hold at most 0.001 ns better than sign-off near failing, by which they would fall to about 0.02 ns; applying that is planned
    * - C4
      - The block has no decap, since decap placed with the fill after routing breaks M1.b.
      - minor
@@ -150,7 +150,7 @@ put those of rows C1, C4, C6, A3 and A4 into the layout flow. A cover marked
      - Decap after routing breaks M1.b, and decap that takes every free site leaves none for the trim, the repair and the revision.
      - serious
      - Decap ahead of detailed routing on part of the free sites; the revision refills with plain filler only; DRC on both revisions' GDS.
-     - run 014's flow (24,360 decap cells; the revision added 42 plain fillers and took out 106 fillers, no decap); the kit's main DRC deck passes on both revisions' GDS in sign-off (run 014); IHP's extra rules not run on them
+     - run 014's flow (24,360 decap cells; the revision added 39 plain fillers and took out 108 fillers, no decap); the kit's main DRC deck passes on both revisions' GDS in sign-off (run 014); IHP's extra rules not run on them
    * - A5
      - Area and power as sign-off goals with a miss listed as pending would leave sign-off open, which the release bars refuse.
      - serious
