@@ -131,9 +131,9 @@ eqcheck-synth: $(SYNTH_NETLIST)
 eqcheck-placed: $(EQUIV_DIR)/placed.v $(SYNTH_NETLIST)
 	$(call equiv_run,$(EQUIV_DIR)/placed,$<,$(SYNTH_DIR)/stages)
 
-# routed slack, unless the pending list carries the miss
+# routed slack of both modes at the slow and fast corners, unless the pending list carries the miss
 check-route-slack: $(FINAL_DEF)
-	scripts/check_route_slack.py $(BUILD)/finish/finish.log signoff/pending
+	scripts/check_route_slack.py --design zsm --prefix finish: $(BUILD)/finish/finish.log signoff/pending
 
 # floorplan and scan targets
 check-floorplan: place

@@ -49,16 +49,22 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 ECO_BASE ?= $(BUILD)/finish
 ECO_BASE_CHAINS ?= $(FINAL_CHAINS)
 ECO_DEF := $(BUILD_ECO)/finish/zsm.def
-ECO_LAYOUT_ENV = LAYOUT_BUILD_DIR=$(BUILD_ECO) FLOW_SDC=$(FLOW_SDC) PNR_HOOKS=$(PNR_HOOKS)
+ECO_LAYOUT_ENV = LAYOUT_BUILD_DIR=$(BUILD_ECO) FLOW_SDC=$(FLOW_SDC) MODE_SDC=$(MODE_SDC) PNR_HOOKS=$(PNR_HOOKS)
 
-$(ECO_DEF): $(ECO_BASE)/zsm.def $(ECO_BASE_CHAINS) eco/zsm_eco.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC) $(PNR_HOOKS)
+$(ECO_DEF): $(ECO_BASE)/zsm.def $(ECO_BASE_CHAINS) eco/zsm_eco.tcl flow/mode_slack.tcl $(LAYOUT_COMMON) $(LAYOUT_SDC) \
+		$(PNR_HOOKS)
 	mkdir -p $(@D)
 	$(ECO_LAYOUT_ENV) ECO_BASE=$(ECO_BASE) ECO_BASE_CHAINS=$(ECO_BASE_CHAINS) $(PNR) eco/zsm_eco.tcl \
 		> $(@D)/eco.log 2>&1 || { tail -n 30 $(@D)/eco.log; exit 1; }
 	test -s $@
-	grep '^eco: ' $(@D)/eco.log | tail -n 6
+	grep '^eco: ' $(@D)/eco.log | tail -n 7
 
 eco-route: $(ECO_DEF)
+
+# the revision's routed slack, as the base's
+.PHONY: eco-check-route-slack
+eco-check-route-slack: $(ECO_DEF)
+	scripts/check_route_slack.py --design zsm_eco --prefix "eco: revision," $(BUILD_ECO)/finish/eco.log signoff/pending
 
 # equivalence, as the base's: the revision's synthesized netlist against its
 # RTL, then the changed layout against that netlist, register by register
@@ -151,8 +157,8 @@ eco-check-floorplan-routed: $(ECO_DEF) $(CHECK_FLOORPLAN)
 # every check goes on after a failing one, and the target fails at the end if any failed
 eco-checks:
 	@failed=""; \
-	for check in eco-equiv eco-check-floorplan-routed eco-scan-shift eco-xcheck eco-check-clock-tree \
-			eco-check-clock-tree-signoff; do \
+	for check in eco-equiv eco-check-route-slack eco-check-floorplan-routed eco-scan-shift eco-xcheck \
+			eco-check-clock-tree eco-check-clock-tree-signoff; do \
 		$(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed"; exit 1; fi

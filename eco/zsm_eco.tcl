@@ -1,6 +1,7 @@
 set start_time [clock seconds]
 set threads [thread_count]
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] .. flow mode_slack.tcl]
 # the command line's thread count stands, not the flow's
 set_thread_count $threads
 
@@ -37,14 +38,17 @@ set dir [stage_dir finish]
 # the SDC's fanout limit, for the reset and scan enable nets that take new loads
 set max_fanout 8
 
-proc report_slack {label} {
+# functional slack at both corners (slack 1) and the slew, capacitance and fanout violations
+proc report_slack {label {slack 1}} {
   foreach {port value} $::func_case_analysis {
     set_case_analysis $value [get_ports $port]
   }
-  foreach corner {slow fast} {
-    puts [format "eco: %s, %s setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $label $corner \
-      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
-      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+  if {$slack} {
+    foreach corner {slow fast} {
+      puts [format "eco: %s, %s setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $label $corner \
+        [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+        [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+    }
   }
   puts [format "eco: %s, %d slew, %d capacitance and %d fanout violations" $label [sta::max_slew_violation_count] \
     [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
@@ -661,7 +665,8 @@ foreach {corner scale} $corner_capacitance {
 }
 unset text
 file delete $dir/$top_module.spef
-report_slack revision
+# the revision's slack in both modes comes at the end
+report_slack revision 0
 
 # changes against the base
 set added 0
@@ -702,4 +707,7 @@ dict for {name place} $targets {
 }
 puts "eco: $added cells added ($added_fill fillers), $moved moved, $resized resized, $removed removed ($removed_fill fillers)"
 puts [format "eco: new cells at most %.1f um from their targets" $spread]
+
+# slack of sign-off's modes, the last report, since it leaves the session on the shift mode's scenes
+report_mode_slack "eco: revision," [list slow $dir/${top_module}_slow.spef fast $dir/${top_module}_fast.spef]
 puts "eco: [expr {[clock seconds] - $start_time}] s"

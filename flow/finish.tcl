@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] mode_slack.tcl]
 
 define_corners slow fast
 foreach lib $slow_libs {
@@ -49,11 +50,6 @@ set_propagated_clock [all_clocks]
 foreach {port value} $func_case_analysis {
   set_case_analysis $value [get_ports $port]
 }
-foreach corner {slow fast} {
-  puts [format "finish: %s setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $corner \
-    [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
-    [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
-}
 set report $dir/timing.rpt
 report_clock_skew -scenes slow > $report
 report_clock_skew -scenes fast >> $report
@@ -101,6 +97,10 @@ foreach lead $leads {
     incr outside
   }
 }
+
+# slack of sign-off's modes, the last report, since it leaves the session on the shift mode's scenes
+report_mode_slack finish: [list slow $dir/zsm_slow.spef fast $dir/zsm_fast.spef]
+
 if {$outside > 0 && ![lead_miss_listed]} {
   error "finish: $outside macro clock leads outside $macro_clock_lead ns, see $dir/macro_clocks.rpt"
 } elseif {$outside > 0} {

@@ -1,6 +1,8 @@
 LAYOUT_COMMON := flow/common.tcl flow/settings.tcl
 LAYOUT_SDC := $(FLOW_SDC) $(wildcard constraints/*.sdc)
-LAYOUT_ENV = LAYOUT_BUILD_DIR=$(BUILD) SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC)
+# sign-off's constraints, whose modes the finish stage and the revision's script report at the end
+MODE_SDC := constraints/zsm.sdc
+LAYOUT_ENV = LAYOUT_BUILD_DIR=$(BUILD) SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) MODE_SDC=$(MODE_SDC)
 LAYOUT_PICTURE := $(BUILD)/place/zsm.png
 
 .PHONY: layout-picture place-congestion
@@ -44,7 +46,7 @@ $(eval $(call layout_stage,route,$(BUILD)/grt/zsm.def $(LAYOUT_SDC) $(PNR_HOOKS)
 $(eval $(call layout_stage,balance,$(BUILD)/route/zsm.def $(LAYOUT_SDC) $(PNR_HOOKS) flow/clock_balance.tcl))
 $(eval $(call layout_stage,eco,$(BUILD)/balance/zsm.def $(LAYOUT_SDC) $(PNR_HOOKS) flow/clock_balance.tcl))
 $(eval $(call layout_stage,fill,$(BUILD)/eco/zsm.def))
-$(eval $(call layout_stage,finish,$(BUILD)/fill/zsm.def $(LAYOUT_SDC)))
+$(eval $(call layout_stage,finish,$(BUILD)/fill/zsm.def $(LAYOUT_SDC) flow/mode_slack.tcl))
 
 FINAL_DEF := $(BUILD)/finish/zsm.def
 # the scan chains as the tree stage reorders them by clock leaf; later stages keep them
@@ -53,7 +55,7 @@ FINAL_GDS := $(BUILD)/gds/zsm.gds
 VIEWS_DIR := $(BUILD)/views
 VIEW_FILES := $(VIEWS_DIR)/zsm_slow.lib $(VIEWS_DIR)/zsm_typ.lib $(VIEWS_DIR)/zsm_fast.lib $(VIEWS_DIR)/zsm.lef \
 	$(VIEWS_DIR)/zsm_func.sdc $(VIEWS_DIR)/zsm_shift.sdc
-VIEW_SDC := constraints/zsm.sdc
+VIEW_SDC := $(MODE_SDC)
 PYTHON_EXE ?= python3
 LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 
