@@ -94,6 +94,9 @@ extracted parasitics at the slow and fast corners. Only the touched nets are
 routed again, incrementally. The script stops on any router or antenna
 violation and on a cell output left without loads.
 
-The log, ``finish/eco.log``, gives the slack of the base and of the revision
-in the functional mode at both corners, and the cells added, moved, resized
-and removed against the base.
+The log, ``finish/eco.log``, gives the base's functional slack at both
+corners as the script reads it, the cells added, moved, resized and removed
+against the base, and last the revision's setup and hold slack in both of
+sign-off's modes at the slow and fast corners, on its own extraction (see
+the flow notes, Final timing). ``make eco-check-route-slack`` judges those
+lines.

@@ -156,3 +156,12 @@ the fix.
      - 2,510 edges over adjusted capacity, routable
      - 0
      - hold cells 11,351 to 5,427; cell area 2.695 mm2 without 0.269 mm2 of decap; 182.2 mW; clock tree check passes on sign-off's parasitics (spread 0.252 / 0.180 ns, latest 2.868 / 1.383 ns)
+   * - 015
+     - 2b598c7
+     - finish stage and revision's script again on run 014's layouts; slack of both modes judged in CI
+     - +0.126 (flow, both revisions)
+     - 0
+     - +0.081 (flow, fast, both modes)
+     - none (layouts unchanged)
+     - 0
+     - both DEFs byte for byte run 014's; run 014's sign-off stands
