@@ -123,8 +123,9 @@ rst_core_n and presetn are asynchronous and active low, each released
 through a two-stage synchronizer of its own clock. Each must be held low for
 at least 4 periods of pclk and 4 of clk_core (80 ns at the nominal clocks),
 with both clocks running. They may be asserted and released in either
-order and at any time. After rst_core_n rises, an APB access that starts 6
-pclk cycles later or after completes normally. The window memory must be
+order and at any time. After rst_core_n rises, an APB access whose setup
+phase is sampled at the sixth pclk edge or later completes normally
+(interface, When requests meet). The window memory must be
 loaded again after rst_core_n (specification, Clocks, resets and modes).
 With ``test_mode`` at 1 the synchronizers are bypassed, and the resets
 reach every register of their clock directly.

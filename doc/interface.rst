@@ -163,9 +163,17 @@ Registers
 =========
 
 Registers are 32 bits wide at byte addresses, on clk_core behind the APB
-bridge. Unlisted addresses and fields read 0, and writes to them are ignored,
-without an error. An access completes with PSLVERR = 1 only while the core is
-in reset (see Resets).
+bridge. Every register resets to 0 (ID is a constant). Unlisted addresses
+and fields read 0, and writes to them are ignored, without an error. An
+access completes with PSLVERR = 1 only while the core is in reset (see
+Resets).
+
+A register access completes at most 8 pclk cycles after the pclk edge that
+samples its setup phase, also when it follows another access at once. Its
+request and its acknowledge each cross two synchronizer flip-flops, the
+register file takes two clk_core cycles (three for a table read), and a new
+access starts only once the previous acknowledge has cleared. A window
+access may take one slot (518 clk_core cycles) more while frames run.
 
 Global registers
 ----------------
@@ -244,7 +252,7 @@ When requests meet
    * - Case
      - Outcome
    * - Write to CTRL, FRAMES, SETTLE or OFFSETS of an enabled channel
-     - While the channel is enabled, FRAMES, SETTLE, OFFSETS and the antenna and decimation fields of CTRL ignore writes, and a CTRL write takes only its enable bit. Settings are fixed for the whole run.
+     - While the channel is enabled, FRAMES, SETTLE, OFFSETS and the antenna and decimation fields of CTRL ignore writes, and a CTRL write takes only its enable bit. Settings are fixed for the whole run. A write of enable 1 to an enabled channel changes nothing.
    * - Write to a running channel's TABLE
      - Applied at once. The entry is used by every segment whose tuning word is read after the write, which is read one segment ahead (specification, Sequencer and retune). A write in the cycle of that read is seen by the next read.
    * - Enable of a channel
@@ -252,7 +260,7 @@ When requests meet
    * - Disable of a channel
      - Its front end stops at once and frames waiting in its buffer are discarded. A frame already taken finishes, an open segment is abandoned without a readout, and a pending readout completes. Frames of the old run finish within 2,000 cycles, before a new run's first frame is ready.
    * - Window access while frames run
-     - The access waits until no frame is being read (up to one slot, 512 cycles). Every frame uses one window throughout.
+     - The access waits until no frame is being read (up to one slot, see Registers). Every frame uses one window throughout. An access waiting at a slot decision leaves that slot without a frame, so accesses while channels run delay frames and, at full load, can drop them.
    * - Readout against the next segment's frames
      - The next segment's frames wait in the frame buffer until the readout's last beat. Frames that wait too long are dropped and counted.
    * - Two-port macro, one address on both ports
@@ -264,11 +272,13 @@ When requests meet
    * - APB access under way when rst_core_n falls
      - Completes with PSLVERR = 1, except that one ending within 3 pclk cycles after the fall may complete normally with its data from before the reset, because the core side answered it before the reset.
    * - APB access in the first cycle after rst_core_n rises
-     - Completes with PSLVERR = 1. From 6 pclk cycles after the release, accesses complete normally.
+     - rst_core_n is asynchronous to pclk. An access whose setup phase is sampled at the first pclk edge after rst_core_n rises completes with PSLVERR = 1, one sampled at the sixth edge or later completes normally, and one in between may do either.
    * - APB access during presetn
      - Not served, PREADY is 0.
    * - APB access in the first cycle after presetn rises
      - Completes normally, with wait states.
+   * - Resets released apart
+     - If rst_core_n rises before presetn or with it, an access in the first pclk cycle after presetn rises completes normally, with wait states. If presetn rises first, the rows for rst_core_n rising apply.
    * - presetn during an access
      - The access is abandoned. A write that the core side had already performed stays applied.
 

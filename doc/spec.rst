@@ -52,7 +52,9 @@ Ingress
 The antenna ports are registered at the pins. ``antN_tdata[15:0]`` is I and
 ``antN_tdata[31:16]`` is Q, both signed 16-bit. ``antN_tuser`` is the
 overrange bit of the sample. There is no back-pressure: every sample with
-``tvalid`` high is taken. Each channel selects one antenna by its
+``tvalid`` high is taken. ``tvalid`` may be high in any cycles, consecutive
+ones included. The throughput, frame-wait and stall figures assume
+122.88 MS/s on average. Each channel selects one antenna by its
 ``CTRL.antenna`` field, and several channels may select the same antenna.
 
 NCO and mixer
@@ -187,8 +189,9 @@ across segments. Address bit 9 selects the macro and bits 8 to 0 the word.
 The word holds I in bits 15 to 0 and Q in bits 31 to 16. A segment keeps a
 multiple of 256 samples, so every frame starts at a multiple of 256.
 
-A frame is ready when its last sample is written, and at most two frames can
-be ready and not expired at once, so the frame queue holds two. A ready frame that has not
+A frame is ready when its last sample is written, at most 30 cycles after the
+input sample that completes it is at the pins. At most two frames can be
+ready and not expired at once, so the frame queue holds two. A ready frame that has not
 been taken by the scheduler when the writer writes the sample 960 places after
 its first sample is dropped, counted in the channel's ``DROPPED`` register and
 sets the sticky dropped bit. A taken frame is read at one sample per cycle,
@@ -367,11 +370,15 @@ Sequencer and retune
 --------------------
 
 The sequencer counts the channel's input samples. The tuning word of segment
-j + 1 is read from the table at the first input sample of segment j (segment
-0's word is read in the first cycle of the enable, and sees writes up to the
-cycle before), and it is loaded into the NCO from the first sample of segment
-j + 1 with the phase at zero. A table write in the same cycle as that read is
-seen by the next read of that entry, not this one. The filter chain is never reset at a retune.
+j + 1 is read from the table in cycle t + 2, where t is the cycle in which
+the first sample of segment j is at the pins (segment 0's word is read in the
+first cycle of the enable, and sees writes up to the cycle before), and it is
+loaded into the NCO from the first sample of segment j + 1 with the phase at
+zero. A table write in the same cycle as that read is seen by the next read
+of that entry, not this one. This race, and the throughput and stall figures,
+are stated against these internal events (the table read here, a frame ready
+in Frame buffer), not against accesses at the APB pins. The filter chain is
+never reset at a retune.
 
 Throughput
 ==========
@@ -394,28 +401,43 @@ plus the slot alignment, at most 2,047 cycles, against 3,800 allowed.
 Longest trace stall
 -------------------
 
-A stall of ``trace_tready`` delays the readout. A channel loses no frame as
-long as its previous segment's readout ends before the first frame of its
-next segment expires. For a channel at D with F = 1 and S = 0, that frame is
-ready 512 * D * T cycles after the previous one and expires 449 * D * T
-cycles later; the readout starts at most 511 + 512 + L_p cycles after the
-previous frame was ready (slot wait, the frame, and the FFT and power
-latency L_p, under 700 cycles) and takes 384 beats. So the longest stall that
-loses no frame is at least 961 * D * T - 2,107 cycles for one channel, and
-1,152 cycles less with four channels whose readouts queue ahead:
+A stall is counted in the cycles in which ``trace_tvalid`` is high and
+``trace_tready`` low during a channel's readout or the readouts queued ahead
+of it. It delays the readout, and the next segment's frames of that channel
+wait until the readout's last beat is accepted. The channel loses no frame as
+long as its next segment's first frame is still taken at a slot decision
+before it expires.
+
+For a channel at D with F = 1 and S = 0, the next segment's first frame is
+ready 512 * D * T cycles after the previous segment's frame and expires
+449 * D * T cycles later. Between the two, the previous frame waits up to 517
+cycles for its slot (the decision comes 6 cycles before the slot) and takes
+512 cycles, the FFT and power latency L_p (under 700 cycles) follows, the
+readout sends 384 beats and the stall, the scheduler sees the last beat 2
+cycles after it is accepted, and the next slot decision comes up to 511
+cycles later. So the longest stall that loses no frame is at least
+961 * D * T - 2,626 cycles for one channel.
+
+With four channels whose readouts queue ahead, the last channel's readout
+starts three readouts of 384 beats later. The other channels' next frames
+become eligible earlier and take a slot each, so the last channel's frame is
+taken up to 895 cycles after its own readout's last beat instead of 511. The
+bound is then 1,536 cycles lower. With T = 130/122.88 and no window access
+while the channels run, the bounds are, rounded down:
 
 ===  ================  ==================
 D    one channel       four channels
 ===  ================  ==================
-8    6,027 cycles      4,875 cycles
-16   14,161 cycles     13,009 cycles
-32   30,429 cycles     29,277 cycles
-64   62,965 cycles     61,813 cycles
-128  128,037 cycles    126,885 cycles
+8    5,507 cycles      3,971 cycles
+16   13,640 cycles     12,104 cycles
+32   29,907 cycles     28,371 cycles
+64   62,441 cycles     60,905 cycles
+128  127,509 cycles    125,973 cycles
 ===  ================  ==================
 
-Longer segments (F > 1) leave more time, since the next segment's first frame
-comes later.
+A settling count S adds S * D * T cycles, because the next segment's first
+frame comes that much later. The frame count F changes nothing, since the
+previous segment's last frame ends with its last kept sample whatever F is.
 
 Clocks, resets and modes
 ========================
@@ -427,6 +449,8 @@ clk_core   7.692 ns     whole data path, register file, bridge core side
 pclk       20 ns        APB slave and bridge APB side; asynchronous
 =========  ===========  =========================================
 
+pclk may run at any frequency up to 50 MHz, in any phase to clk_core. The
+figures given in pclk cycles hold over that range and not for a faster pclk.
 In scan shift both clocks run at 25 MHz, and ``scan_en`` and ``test_mode``
 are 1. In functional mode both are 0.
 
@@ -449,11 +473,11 @@ except that one ending within 3 pclk cycles after the fall may complete
 normally with its data from before the reset, because the core side answered
 it before the reset. When both resets rise together, an access in the first
 pclk cycle after them completes normally, with wait states. A write abandoned
-by presetn leaves its register at either its old or its new value. The
-APB side sees the reset end 2 to 3 pclk cycles after the core's own release,
-so an access that starts in the first pclk cycle after rst_core_n rises still
-completes with PSLVERR = 1, and one that starts 6 pclk cycles later or after
-completes normally.
+by presetn leaves its register at either its old or its new value. Because
+rst_core_n is asynchronous to pclk, an access whose setup phase is sampled at
+the first pclk edge after rst_core_n rises completes with PSLVERR = 1, one
+sampled at the sixth edge or later completes normally, and one in between may
+do either.
 
 presetn alone resets the APB side: PREADY and PSLVERR are 0 while presetn is
 low, and an access under way is abandoned. If the core side has already
