@@ -6,8 +6,9 @@ The plan was reviewed against the requirements alone, by working concrete
 cases through it. Each row gives the failing case, its severity, the fix now
 in the specification, and the test or run that covers it. Rows R1 to R12 come
 from the first review of the plan, rows S1 to S4 from a second reading of the
-plan, rows C1 to C6 from the records of the layout's closure, and rows A1 to
-A5 from a review of the plan to recover the area that the closure spent.
+plan, rows C1 to C7 from the records of the layout's closure, rows A1 to
+A5 from a review of the plan to recover the area that the closure spent, and
+row D1 from a reading of the documents against the design.
 Runs 012 and 013 tried the fixes of rows C1 to C4 and A1 to A5, and run 014
 put those of rows C1, C4, C6, A3 and A4 into the layout flow. A cover marked
 "planned" is not run yet, and run numbers refer to the run records.
@@ -131,6 +132,16 @@ put those of rows C1, C4, C6, A3 and A4 into the layout flow. A cover marked
      - serious
      - Every extraction of the flow sets the cut layers back to the LEF's resistance (written, commit e943b53); the clock tree check also runs on a sign-off run's parasitics (make check-clock-tree-signoff, in make signoff and make release); the tree is rebuilt for a lower insertion delay and the margins are derived again on the corrected extraction.
      - run 013 (the figures; make check-clock-tree-signoff fails on run 011's layout); run 014: every extraction of the flow takes the LEF's values (commit f6fc4c4), and the SRAM feeds through tap buffers take the trunk's extra wire off, so the base reads clk_core spread 0.252 / 0.180 ns and latest register 2.868 / 1.383 ns on sign-off's parasitics, within 0.018 ns of the flow's
+   * - C7
+     - CI judged routed slack only from the base's functional lines at the slow and fast corners, so a hold miss on a scan path in shift, or negative slack in the revision, passed every CI step and showed only at sign-off.
+     - serious
+     - The finish stage and the revision's script end with setup and hold WNS and TNS of both of sign-off's modes at the slow and fast corners, and CI judges both revisions against the pending list.
+     - make check-route-slack and make eco-check-route-slack, CI steps (run 015: eight lines a revision, all positive; each check fails on a planted negative hold in shift, a negative TNS and a missing or repeated line)
+   * - D1
+     - The specification's longest trace stall without a lost frame was overstated (6,027 cycles at D = 8 for one channel): it left out the wait from the readout's last beat to the next slot decision, took the slot wait as 511 cycles instead of 517 and rounded T, so a stall inside its figure could lose a segment.
+     - serious
+     - The bound counts the 2 cycles until the scheduler sees the last beat and up to 511 cycles to the next decision (895 with four channels queued), and is rounded down: 961 * D * T - 2,626 cycles for one channel, 1,536 less for four (specification, Longest trace stall).
+     - no run at the bound itself; the bench's stall run at D = 8 loses nothing in a 4,000-cycle stall and loses segments in a 20,000-cycle one
    * - A1
      - Hold cells removed wherever the flow still shows positive hold slack fail sign-off, since the flow reads hold better than sign-off on some endpoints and the revision loads the spare leaf's neighbourhood.
      - serious
