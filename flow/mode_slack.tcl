@@ -1,14 +1,5 @@
-# Setup and hold slack of sign-off's two modes at the slow and fast corners, for the finish stage of
-# the base and the end of the revision's script; scripts/check_route_slack.py judges the lines.
-#
-# Each mode reads the sign-off constraints (MODE_SDC, with ZSM_MODE set to the mode's name) into a
-# timer mode of its own, with a scene for each corner on that corner's libraries and extracted
-# parasitics. The session's own scenes keep the layout mode's constraints, but commands afterwards
-# take the last mode's scene, so this is the last report of a stage.
-#
-# report_mode_slack PREFIX {slow SPEF fast SPEF} prints, for func and then shift, one line a corner:
-#   PREFIX MODE CORNER setup WNS x TNS y, hold WNS x TNS y ns
-# where setup includes recovery and hold includes removal, as the timer counts them.
+# each of sign-off's modes gets a timer mode of its own, with its constraints and a scene for each
+# corner. Commands afterwards take the last mode's scene, so this is the last report of a stage.
 proc report_mode_slack {prefix spefs} {
   if {![info exists ::env(MODE_SDC)] || ![file readable $::env(MODE_SDC)]} {
     error "report_mode_slack: MODE_SDC names no readable constraints file"

@@ -1,16 +1,5 @@
 #!/usr/bin/env python3
-"""Fails on negative routed slack that the pending list does not carry.
-
-Reads the slack lines that a layout's last stage prints (flow/mode_slack.tcl), one for each of
-sign-off's modes (func, shift) at the slow and fast corners:
-
-    PREFIX MODE CORNER setup WNS x TNS y, hold WNS x TNS y ns
-
-and fails if a line is missing, repeated or unreadable, or if a WNS or TNS is negative and no row of
-the pending list names DESIGN:slack or DESIGN:slack:KIND/MODE/CORNER (with * allowed, as sign-off
-reads its keys). Before judging, it plants faults in a copy of the lines (a negative hold WNS, a
-negative setup TNS, a missing line) and fails unless each is caught.
-"""
+"""Fails on negative routed slack, in either mode at either corner, that the pending list does not carry."""
 import argparse
 import fnmatch
 import re
@@ -124,7 +113,7 @@ def self_test(lines, prefix, design):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("log", help="log of the layout's last stage")
     parser.add_argument("pending", help="pending list (signoff/pending)")
     parser.add_argument("--design", required=True, help="name in the pending list's keys (zsm, zsm_eco)")
