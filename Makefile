@@ -179,6 +179,20 @@ signoff: $(SIGNOFF_FILES)
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the command and every project check passed"
 
+# IHP's extra DRC rules on a revision's GDS, one at a time and beside no sign-off, since each takes
+# over an hour and about 20 GB; --only gives a partial verdict, so the log's drc line decides
+extra_drc = mkdir -p build/signoff; \
+	signoff run signoff/$(1)_extra_drc.toml --only drc --out build/signoff/$(1)_extra_drc \
+		> build/signoff/$(1)_extra_drc.log 2>&1; status=$$?; tail -n 8 build/signoff/$(1)_extra_drc.log; \
+	test $$status -eq 0 && grep -q '^PASS  *drc ' build/signoff/$(1)_extra_drc.log
+
+.PHONY: extra-drc eco-extra-drc
+extra-drc: $(FINAL_GDS)
+	@$(call extra_drc,zsm)
+
+eco-extra-drc: $(ECO_GDS)
+	@$(call extra_drc,zsm_eco)
+
 # routing, GDS and hand-off views
 route: $(FINAL_DEF)
 gds: $(FINAL_GDS)
