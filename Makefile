@@ -180,7 +180,7 @@ signoff: $(SIGNOFF_FILES)
 	echo "signoff: the command and every project check passed"
 
 # IHP's extra DRC rules on a revision's GDS, one at a time and beside no sign-off, since each takes
-# over an hour and about 20 GB; --only gives a partial verdict, so the log's drc line decides
+# about an hour and 17 GB or more; --only gives a partial verdict, so the log's drc line decides
 extra_drc = mkdir -p build/signoff; \
 	signoff run signoff/$(1)_extra_drc.toml --only drc --out build/signoff/$(1)_extra_drc \
 		> build/signoff/$(1)_extra_drc.log 2>&1; status=$$?; tail -n 8 build/signoff/$(1)_extra_drc.log; \
