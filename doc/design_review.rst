@@ -121,7 +121,7 @@ put those of rows C1, C4, C6, A3 and A4 into the layout flow. A cover marked
      - The block has no decap, since decap placed with the fill after routing breaks M1.b.
      - minor
      - Decap on part of the free sites ahead of detailed routing.
-     - run 014's flow: 24,360 decap cells (269,232 um2, a fifth of the free area) ahead of detailed routing; the kit's main DRC deck in sign-off on both revisions' GDS (run 014); IHP's extra rules not run on them
+     - run 014's flow: 24,360 decap cells (269,232 um2, a fifth of the free area) ahead of detailed routing; the kit's main DRC deck in sign-off on both revisions' GDS (run 014); IHP's extra rules on both, 0 markers (run 016)
    * - C5
      - Release 1.0 was cut while the clock tree check failed (make release exited 2).
      - serious
@@ -161,7 +161,7 @@ put those of rows C1, C4, C6, A3 and A4 into the layout flow. A cover marked
      - Decap after routing breaks M1.b, and decap that takes every free site leaves none for the trim, the repair and the revision.
      - serious
      - Decap ahead of detailed routing on part of the free sites; the revision refills with plain filler only; DRC on both revisions' GDS.
-     - run 014's flow (24,360 decap cells; the revision added 39 plain fillers and took out 108 fillers, no decap); the kit's main DRC deck passes on both revisions' GDS in sign-off (run 014); IHP's extra rules not run on them
+     - run 014's flow (24,360 decap cells; the revision added 39 plain fillers and took out 108 fillers, no decap); the kit's main DRC deck passes on both revisions' GDS in sign-off (run 014), and IHP's extra rules with 0 markers (run 016)
    * - A5
      - Area and power as sign-off goals with a miss listed as pending would leave sign-off open, which the release bars refuse.
      - serious

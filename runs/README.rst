@@ -165,3 +165,12 @@ the fix.
      - none (layouts unchanged)
      - 0
      - both DEFs byte for byte run 014's; run 014's sign-off stands
+   * - 016
+     - 8c62426
+     - IHP's extra DRC rules on run 014's GDS of both revisions
+     - none
+     - none
+     - none
+     - none
+     - 0 (extra rules, both revisions)
+     - 862 KLayout rules, 0 markers in every deck; decap clean
