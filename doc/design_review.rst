@@ -126,7 +126,7 @@ put those of rows C1, C4, C6, A3 and A4 into the layout flow. A cover marked
      - Release 1.0 was cut while the clock tree check failed (make release exited 2).
      - serious
      - A release is made only when every check passes, from a clean clone of the commit that holds the recorded sign-off figures.
-     - release 1.1 is made only from a clean clone of the commit with both recorded sign-offs, by make release, which runs every project check and the clock tree check on sign-off's parasitics (run 014 records both revisions; the release is planned)
+     - release 1.1 (run 017): make release from a clean clone of commit ebd81d9, which holds both recorded sign-offs of run 014, exited 0 with both revisions SIGNOFF PASS with the release bars and every project check passing, the clock tree check on sign-off's parasitics included
    * - C6
      - The flow's extraction took every via at a tenth of the technology LEF's resistance, the value that the platform's wire values set in the database, while sign-off's extraction uses the LEF's. The flow read clock arrivals up to 0.3 ns early: run 013's flow read fast hold +0.088 ns where sign-off read -0.045 ns, and run 011's clock tree check passed on parasitics on which, as sign-off extracts them, clk_core spreads 0.388 / 0.272 ns (slow / fast), reaches 1.733 ns at the fast corner and leads the SRAMs by up to 0.749 ns.
      - serious
@@ -166,4 +166,4 @@ put those of rows C1, C4, C6, A3 and A4 into the layout flow. A cover marked
      - Area and power as sign-off goals with a miss listed as pending would leave sign-off open, which the release bars refuse.
      - serious
      - They stay the project's own measured figures in the run records and the README; both revisions are recorded before a release is made.
-     - hold cells, area and power are in the run record and the README only, not sign-off goals; both revisions recorded with --record (run 014)
+     - hold cells, area and power are in the run record and the README only, not sign-off goals; both revisions recorded with --record (run 014), and release 1.1's record check found those figures again (run 017)

@@ -149,8 +149,8 @@ revision zsm_eco in build/zsm_eco/ from the base's final database; ``make
 views`` writes both revisions' views. ``make release`` builds everything
 from an empty build folder, signs both revisions off with the release bars,
 runs every project check on each and lists every delivered file with its
-size and SHA-256; the list of release 1.0 is in the run records (Run 010:
-release 1.0).
+size and SHA-256; the lists of releases 1.0 and 1.1 are in the run records
+(Run 010: release 1.0; Run 017: release 1.1).
 
 ========================================  ====================================
 File (in views/ unless named)             Content
@@ -168,8 +168,9 @@ File (in views/ unless named)             Content
 Measured figures
 ================
 
-The figures come from the sign-offs of run 014 (layouts of commits f6fc4c4
-and 4770b2c) and from the clock tree check on the same layouts.
+The figures come from release 1.1's sign-offs with the release bars (run
+017, commit ebd81d9, on run 014's layouts of commits f6fc4c4 and 4770b2c)
+and from the clock tree check on the same layouts.
 
 =======================================  ======================  ======================
 Figure                                   Base revision           zsm_eco

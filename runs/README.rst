@@ -174,3 +174,12 @@ the fix.
      - none
      - 0 (extra rules, both revisions)
      - 862 KLayout rules, 0 markers in every deck; decap clean
+   * - 017
+     - ebd81d9
+     - release 1.1: both revisions from a clean clone, ``--release``, every project check passing
+     - +0.218 (base), +0.217 (revision)
+     - 0
+     - +0.112
+     - none
+     - 0
+     - layouts byte for byte those of run 014; file list with SHA-256
