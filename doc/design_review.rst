@@ -136,7 +136,7 @@ put those of rows C1, C4, C6, A3 and A4 into the layout flow. A cover marked
      - CI judged routed slack only from the base's functional lines at the slow and fast corners, so a hold miss on a scan path in shift, or negative slack in the revision, passed every CI step and showed only at sign-off.
      - serious
      - The finish stage and the revision's script end with setup and hold WNS and TNS of both of sign-off's modes at the slow and fast corners, and CI judges both revisions against the pending list.
-     - make check-route-slack and make eco-check-route-slack, CI steps (run 015: eight lines a revision, all positive; each check fails on a planted negative hold in shift, a negative TNS and a missing or repeated line)
+     - make check-route-slack and make eco-check-route-slack, CI steps (run 015: four lines a revision, for func and shift at the slow and fast corners, every figure positive; each check fails on a planted negative hold in shift, a negative TNS and a missing or repeated line)
    * - D1
      - The specification's longest trace stall without a lost frame was overstated (6,027 cycles at D = 8 for one channel): it left out the wait from the readout's last beat to the next slot decision, took the slot wait as 511 cycles instead of 517 and rounded T, so a stall inside its figure could lose a segment.
      - serious

@@ -50,5 +50,7 @@ markers, extra0 to extra5  0 each        0 each
 The decap cells placed before detailed routing raise no marker, M1.b
 included, on either revision. The SRAMs are black boxes to the deck, and
 density is not checked here. The base's GDS was streamed again after its
-check, when the finish stage ran again (run 015's report), and equals the
-checked one record for record but for the dates.
+check, when the finish stage ran again (run 015's report), so the checked
+file itself is gone. Two later streams of the same DEF equal each other
+record for record but for the dates, so the stream is taken to reproduce
+the checked GDS; that file was not compared itself.

@@ -15,8 +15,10 @@ minutes.
 
 The synthesized netlist and the final DEFs of both revisions are byte for
 byte those of run 014 (base 5d34ae7c..., revision 313abd58..., netlist
-ce9b8043...), and both GDS equal the ones that run 016 checked with IHP's
-extra rules, record for record but for the dates. The sign-off's record
+ce9b8043...). Record for record but for the dates, the revision's GDS
+equals the one that run 016 checked with IHP's extra rules, and the base's
+equals a later stream of the same DEF (run 016's own base GDS was streamed
+over before it could be compared). The sign-off's record
 check found the figures of ``runs/signoff.csv`` again.
 
 Verdicts
