@@ -169,11 +169,17 @@ access completes with PSLVERR = 1 only while the core is in reset (see
 Resets).
 
 A register access completes at most 8 pclk cycles after the pclk edge that
-samples its setup phase, also when it follows another access at once. Its
-request and its acknowledge each cross two synchronizer flip-flops, the
-register file takes two clk_core cycles (three for a table read), and a new
-access starts only once the previous acknowledge has cleared. A window
-access may take one slot (518 clk_core cycles) more while frames run.
+samples its setup phase, also when it follows another access at once. An
+access whose setup phase is sampled at one of the first four pclk edges after
+presetn rises completes by the twelfth pclk edge after the rise (by the
+eleventh if it is not a window access), since the APB side takes no access
+before the fifth edge (two edges for the reset synchronizer and two for its
+own synchronizers to refill), unless the core side is still finishing an
+access that presetn abandoned. Its request and its acknowledge each cross two
+synchronizer flip-flops, the register file takes two clk_core cycles (three
+for a table read), and a new access starts only once the previous
+acknowledge has cleared. A window access may take one slot (518 clk_core
+cycles) more while frames run.
 
 Global registers
 ----------------
