@@ -174,12 +174,15 @@ access whose setup phase is sampled at one of the first four pclk edges after
 presetn rises completes by the twelfth pclk edge after the rise (by the
 eleventh if it is not a window access), since the APB side takes no access
 before the fifth edge (two edges for the reset synchronizer and two for its
-own synchronizers to refill), unless the core side is still finishing an
-access that presetn abandoned. Its request and its acknowledge each cross two
+own synchronizers to refill). Its request and its acknowledge each cross two
 synchronizer flip-flops, the register file takes two clk_core cycles (three
 for a table read), and a new access starts only once the previous
 acknowledge has cleared. A window access may take one slot (518 clk_core
-cycles) more while frames run.
+cycles) more while frames run. After presetn abandons a window access while
+frames run, the core side finishes that access, without an acknowledge,
+before it takes another, so the next access that completes may also take one
+slot more than the bounds above; a window access then takes no more than its
+own bound.
 
 Global registers
 ----------------
