@@ -483,11 +483,11 @@ presetn alone resets the APB side: PREADY and PSLVERR are 0 while presetn is
 low, and an access under way is abandoned. If the core side has already
 performed it, a write stays applied. The core side and the data path carry on
 undisturbed. After presetn rises, the APB side waits until the core side has
-finished any handshake under way, then serves accesses normally; the core
-side first finishes an access that presetn abandoned, which can delay the next
-access by up to the time given in the interface description (Registers). An
-access in the first cycle after presetn rises completes normally, with wait
-states.
+finished any handshake under way, then serves accesses normally, except that
+the core side first finishes an access that presetn abandoned, which can
+delay the next access by up to the time given in the interface description
+(Registers). An access in the first cycle after presetn rises completes
+normally, with wait states.
 
 The bridge's held address, write data and read data registers have no reset,
 so a reset on one side never changes what the other side is sampling. The
